@@ -1,0 +1,857 @@
+Specification
+=============
+
+Incahuasi-DUE acts as the distributed unit towards eight O-RAN radio units
+under test, one on each 25GbE port of the tester. For every port it sends
+C-plane sections a set advance before each symbol, takes the U-plane
+sections that come back, matches each one against the sections still
+outstanding, judges its arrival against the receive window, decompresses its
+PRBs and can capture them. The shared part keeps the time base, reads the
+section schedule, counts the verdicts and gives the host access over
+AXI4-Lite.
+
+You see the block through the ports, formats, verdicts and registers of the
+document Interface. This page describes how the block is built to meet them,
+at ASAP7 and 1228.8 MHz. Setup is signed off at SS (0.63 V, 100 C), hold at
+SS and FF.
+
+The fakeram views of the SRAMs give typical timing only. Every figure on this
+page that rests on them is marked *estimate* and includes a 10% derate on the
+view's delays.
+
+Levels and names
+----------------
+
+The block has two levels. The lane is hardened once and placed eight times.
+The lanes are explicit instances rather than a generate loop, so that their
+names stay plain in scripts and in sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Planned size
+     - Contents
+   * - ``due_lane``
+     - ``u_lane0`` (west) to ``u_lane7`` (east)
+     - about 26,000 instances each
+     - receive FIFO, parser, matcher, window checker, decompressor, capture
+       output and C-plane generator of one port
+   * - ``due_top``
+     - one
+     - about 15,000 instances of its own
+     - clock root and trunk, time base, schedule reader, verdict units and
+       counters, capture crossbar, host interface, and all 20 SRAMs
+
+The SRAMs are 4 schedule banks and 8 capture banks of 256 x 64
+(``fakeram_256x64``) and 8 descriptor SRAMs of 128 x 64
+(``fakeram7_128x64``), one for each lane.
+
+The lane's size is set by the parameter ``MATCH_ENTRIES`` of ``due_lane``, the
+number of entries in its match table and so the number of sections that a
+lane can have outstanding. It is planned at 32 and may be set from 16 to 48.
+It is set once, after the first synthesis of the lane, to the value that
+brings the lane nearest 26,000 instances, and the run record of that
+synthesis gives the reason. Until then it is 32. The lane's ports carry entry
+numbers in 6 bits and descriptor addresses in 7 bits, so every allowed value
+fits without a change of interface.
+
+Lane data flow
+--------------
+
+Data enters a lane at its south edge from the port's MAC and leaves at its
+north edge towards the top. Every stage after the receive FIFO advances one
+step each cycle and never stalls, so that every verdict appears a fixed
+number of cycles after its arrival.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The MAC writes 64-bit words, with ``tkeep``, ``tlast`` and ``tuser``, into an
+asynchronous FIFO of 16 words on ``rx_clk``. The pointers cross in Gray code
+through three-stage synchronizers. The core side reads up to two words a
+cycle, 16 bytes, about six times the line rate, so the FIFO normally holds
+only a few words. The read side holds back only in two cases: when the
+decompressor has not finished the previous PRB, and when a capture bank is
+taking this lane and the capture buffer is full. Both act before the next
+header is read, so neither changes verdict timing. The cycle in which a
+header's last word is read is that header's arrival tick.
+
+Header parser
+~~~~~~~~~~~~~
+
+The parser works on the 16 bytes of each read and realigns them so that
+every field is taken from fixed positions. It checks the EtherType, with or
+without one VLAN tag, the eCPRI common header and the U-plane application
+header, then extracts each section header in turn. The checks and the fields
+are those of the section Frames received of the document Interface. A frame
+that fails a check, is truncated or ends with ``tuser`` gives one
+``MALFORMED`` verdict.
+
+Section matcher
+~~~~~~~~~~~~~~~
+
+The 40-bit key of each header (see Match key and verdicts in the document
+Interface) is compared in one cycle with every matchable entry of a flop
+table of ``MATCH_ENTRIES`` entries. Each entry has an XNOR for every key bit
+and a 40-input AND tree. At 32 entries the key drives 1,280 comparator
+inputs. To keep that fan-out short, the key register is copied once for each
+group of eight entries and placed beside its group, so each key bit drives
+eight inputs. In the next cycle the one-hot hit is encoded, the entry is
+read, and the PRB range and compression header are checked. The matcher
+takes one header every cycle.
+
+Window checker
+~~~~~~~~~~~~~~
+
+The window checker classifies each matched header from the difference
+between its arrival tick and its entry's symbol tick, as the section Match
+key and verdicts of the document Interface defines. It needs two 32-bit
+subtractions and three signed compares, which fit one cycle at RVT. The
+class is registered at the lane's north pins.
+
+Decompressor
+~~~~~~~~~~~~
+
+The decompressor takes one PRB of 28 bytes every two cycles and expands its
+24 mantissas with the PRB's exponent to 16-bit I and Q, twelve subcarriers in
+all. It gives 192 bits of samples a cycle.
+
+Capture output
+~~~~~~~~~~~~~~
+
+While no bank is armed or capturing this lane (``cap_enable`` low) the
+samples are dropped at full rate. While one is, they leave on ``cap_data`` as
+64-bit words, one a cycle, through a small buffer. At line rate a lane
+receives one PRB every 11 cycles and a PRB is six capture words, so capture
+keeps up and the buffer fills only under a burst faster than the line.
+
+C-plane generator
+~~~~~~~~~~~~~~~~~
+
+The generator takes sections from the schedule reader as two beats each and
+holds them in a queue. When the tick count reaches a held section's issue
+tick, the generator allocates a match entry, writes the section's descriptor
+to the top and builds the C-plane message. A message enters the transmit FIFO
+(16 words, asynchronous, towards ``tx_clk``) and is started towards the MAC
+only when all its words are in the FIFO. The entry becomes matchable when the
+top reports the descriptor write done. The rules for sections that arrive
+late or find the table full, and the message format, are in the sections Time
+base and schedule and C-plane messages sent of the document Interface.
+
+Entry life and lane states
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An entry lives from its issue to the end of its late grace, and then until
+no header or PRB of it is in the pipeline. On retirement the lane writes the
+entry's receive record to word 2e + 1 of its descriptor SRAM. The exact
+rules are in the section Match entry life of the document Interface, and the
+states ``INACTIVE``, ``ACTIVE`` and ``DRAINING`` in its section Lane states.
+``MATCH_ENTRIES`` must cover every section issued within one advance plus
+one window and grace, which the schedule's section rate sets.
+
+Top data flow
+-------------
+
+Clock root and trunk
+   The root sits in the centre gap under the ``core_clk`` pin. It holds the
+   test clock multiplexer, the root buffer, the ``cfg_clk`` gate and the
+   start of the trunk. See Clock trunk and gates.
+
+Time base
+   A free-running 32-bit tick count and the frame position, as the section
+   Time base and schedule of the document Interface defines them. The count
+   reaches each lane through pipeline registers in the strip, and the top
+   sends it ahead by their number of stages, so that a lane's ``time_now``
+   equals the top's count in the same cycle.
+
+Schedule reader
+   The reader walks the active half of the schedule in issue order and sends
+   each section to its lane ``SCHED_LEAD`` ticks before the section's issue
+   tick. The lane holds the section until the issue tick itself, so a lane
+   with a short advance never holds up sections for the other lanes. Two
+   schedule banks are read in parallel, one word from each, so a section
+   takes one read.
+
+Verdict units
+   One unit sits beside each lane's descriptor SRAM in the strip, over its
+   lane. It reads the issued descriptor of the matched entry, compares the
+   frameId, filterIndex and dataDirection that the lane does not hold, and
+   commits the final class to the verdict counters and the last-verdict
+   registers. The order between the verdict read, the lane's writes and host
+   reads is given under Shared resources in the document Interface.
+
+Verdict counters
+   One 32-bit counter for each class and lane, 64 in all, with local clock
+   gates.
+
+Capture crossbar
+   Each of the eight capture banks takes the words of the lane that its
+   ``CAPTURE`` register selects. The crossbar runs east to west on M6 over
+   the SRAM row, with a register stage in the centre gap, so that no hop
+   between registers is longer than about 250 um.
+
+Host interface
+   An AXI4-Lite slave on ``cfg_clk`` holds the register file. Lane
+   registers and SRAM words are reached through a bridge on ``core_clk``,
+   which crosses between the two clocks as ordinary synchronous paths.
+
+Verdict latency
+---------------
+
+The document Interface fixes the verdict on the lane's ``verdict_*`` port in
+cycle A + 5 and the commit in cycle A + 8, for a header whose arrival tick is
+A. The requirement is at most 10 cycles, so two cycles stay in reserve. Each
+row below names the work done in a cycle and the register that takes its
+result at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Result registered in
+   * - A
+     - header's last word read from the receive FIFO, arrival tick taken
+     - parser, lane south
+   * - A + 1
+     - fields extracted and aligned
+     - key copies beside the matcher groups
+   * - A + 2
+     - key compared with every entry
+     - hit vector, lane middle
+   * - A + 3
+     - hit encoded, entry read, PRB range and udCompHdr checked
+     - entry record
+   * - A + 4
+     - window check, class formed
+     - lane's ``verdict_*`` port registers, north edge
+   * - A + 5
+     - verdict crosses into the strip, arbitration for the descriptor SRAM
+     - descriptor SRAM address (the SRAM samples it), header fields
+   * - A + 6
+     - descriptor read (SRAM output 240 ps, *estimate*)
+     - register at the SRAM's output
+   * - A + 7
+     - descriptor fields compared with the header's
+     - final class
+   * - A + 8
+     - counters and last-verdict registers written (the commit tick)
+     - verdict counters
+   * - A + 9, A + 10
+     - reserve
+     -
+
+Verdicts that need no descriptor (``UNMATCHED``, ``AMBIGUOUS`` and
+``MALFORMED``) pass through the same stages with the read skipped, so the
+verdict unit commits every verdict but ``MISSING`` eight cycles after the
+lane read it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Relation
+     - In ``shift``
+   * - ``core_clk``
+     - north pin, centre
+     - 1228.8 MHz
+     - 813.8 ps
+     - reference
+     - replaced by ``scan_clk`` at the root multiplexer
+   * - ``cfg_clk``
+     - clock gate beside the root, enabled every other cycle by a toggle flop
+     - 614.4 MHz
+     - 1627.6 ps
+     - synchronous to ``core_clk``, generated clock on the gate's output
+     - the gate's test enable (``scan_en``) passes ``scan_clk`` every cycle
+   * - ``rx_clk0`` to ``rx_clk7``
+     - south pin under each lane
+     - 390.625 MHz
+     - 2560 ps
+     - asynchronous to every other clock and to each other
+     - replaced by ``scan_clk`` at a multiplexer under each lane
+   * - ``tx_clk``
+     - south pin, centre
+     - 390.625 MHz
+     - 2560 ps
+     - asynchronous
+     - replaced by ``scan_clk`` at a multiplexer at the south centre
+   * - ``scan_clk``
+     - north pin, beside ``core_clk``
+     - 100 MHz
+     - 10 ns
+     - used in ``shift`` only
+     -
+
+The tick is one ``core_clk`` cycle, 40 ticks to one sample of the 30.72 MHz
+NR base rate, so receive windows count whole ticks. Because ``cfg_clk`` is
+synchronous, paths between ``core_clk`` and ``cfg_clk`` are timed as ordinary
+paths, and the worst of them has one ``core_clk`` period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Resets
+   * - ``func``
+     - 0
+     - 0
+     - as above
+     - as in the section Resets of the document Interface
+   * - ``shift``
+     - 1
+     - 1
+     - every register on ``scan_clk``
+     - held inactive by ``scan_mode``
+
+In ``shift`` every clock gate is open through its test-enable pin, so every
+register of the block shifts on ``scan_clk``. A lane therefore sees only its
+``core_clk``, ``rx_clk`` and ``tx_clk`` pins, which carry ``scan_clk`` in
+``shift``. ASAP7's scan flops have no asynchronous reset, so every state flop
+takes a synchronous reset and stays in a chain.
+
+Clock trunk and gates
+---------------------
+
+``core_clk`` is built as a planned trunk. It runs from the north pin down the
+centre gap to the strip above the lanes, then as a balanced binary trunk east
+and west to eight lane taps, with two more taps near the centre. Each tap
+drives a regional gate, an integrated clock gate whose test-enable pin is
+``scan_en``:
+
+- eight lane gates, each in the strip beside its lane's ``core_clk`` pin
+- one gate for the capture banks and their write logic
+- one gate for the schedule and descriptor banks and their logic
+
+Each gate's enable flop is placed beside the gate but clocked from a leaf of
+the tree, in the same window as every other register, so that it adds
+nothing to the skew. The enable flop holds the OR of the conditions that keep
+the gate open (see Lane states in the document Interface), and its output
+drives the gate's enable pin. ``scan_en`` enters at the gate's own test-enable
+pin. The ``cfg_clk`` toggle flop is built the same way beside its gate near
+the root. The lanes' flops make up most of the gated share, and the top's
+counters and registers take local gates.
+
+``tx_clk`` enters at the south centre and is balanced along the south margin
+to the eight lanes' ``tx_clk`` pins. Each ``rx_clk`` enters directly under its
+lane and passes its test multiplexer there.
+
+Trunk budget
+~~~~~~~~~~~~
+
+The budget table gives the latency of ``core_clk`` at each lane's clock pin
+and in each top region. It is published at floorplan freeze, and every
+routed arrival must land within 20 ps of it. The first estimate is below. The
+routed figures have not been measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Estimated latency
+     - Routed
+   * - trunk taps, all ten
+     - 200 ps
+     - not yet measured
+   * - ``core_clk`` pin of ``u_lane0`` to ``u_lane7``
+     - 250 ps
+     - not yet measured
+   * - registers and SRAM clock pins, lanes and top regions
+     - 450 to 500 ps
+     - not yet measured
+
+Enable path
+~~~~~~~~~~~
+
+A regional enable path is one cycle long. It starts at the enable flop, clocked
+in the leaf window, and ends at the gate's enable pin, which is clocked at the
+tap. It must meet setup against the gate's own clock arrival. For a lane gate
+the budget at SS, with the kit's RVT cells at a mid-table slew and load, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Time
+   * - period
+     - 813.8 ps
+   * - gate clock arrival (tap)
+     - + 200 ps
+   * - enable flop clock arrival (leaf)
+     - − 450 ps
+   * - setup uncertainty
+     - − 25 ps
+   * - 5% derate on the 250 ps of launch clock path below the tap
+     - − 13 ps
+   * - flop clock to output (``SDFHx1``)
+     - − 100 ps
+   * - wire from the flop to the gate beside it
+     - − 10 ps
+   * - gate enable setup (``ICGx2``)
+     - − 63 ps
+   * - slack
+     - about 350 ps
+
+The slack falls by one picosecond for each picosecond by which a gate's clock
+arrives earlier than a lane tap, so the ``cfg_clk`` gate, nearest the root,
+has the least. Each enable path's slack against its own gate's arrival is
+reported by the skew script.
+
+Floorplan
+---------
+
+The block is a rectangle of about 1.6:1. The lanes stand in a row along the
+south edge, port 0 west, and the shared logic and SRAMs lie in bands above
+them.
+
+Lane outline
+~~~~~~~~~~~~
+
+The lane is sized for 62% utilization of its final placed cells, scan flops,
+clock tree and repair buffers included. Until a lane has been routed, the
+final cells are estimated as the scan netlist's cell area times 1.15. After
+the first routed lane the factor is replaced by the measured ratio of routed
+to scan-netlist cell area, and the outline is set again.
+
+At the planned size the scan netlist holds about 6,000 scan flops
+(``SDFHx1``, 1.35 x 0.27 um, 0.36 um2) and about 20,000 other cells of about
+0.11 um2 on average, about 4,400 um2 in all. Times 1.15 that is about
+5,060 um2 of placed cells, and at 62% the lane needs about 8,200 um2. An
+outline of 45 x 182 um meets that and gives the die its 1.6:1 shape. The
+first synthesis replaces these estimates with the netlist's own area.
+
+Die and bands
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, from south
+     - Height
+     - Contents
+   * - south margin
+     - 8.6 um
+     - MAC pins routed straight up into the lanes, ``rx_clk`` test
+       multiplexers under each lane, the ``tx_clk`` tree
+   * - lanes
+     - 182 um
+     - ``u_lane0`` to ``u_lane7`` with channels of 8 um between them
+   * - strip
+     - 28 um
+     - trunk and regional gates, and over each lane its descriptor SRAM,
+       verdict unit and boundary registers
+   * - SRAM row
+     - 46 um
+     - 8 capture banks and 4 schedule banks in pairs, the schedule banks
+       nearest the centre, and a centre gap
+   * - north margin
+     - 5 um
+     - north pins
+
+The sizes are derived as follows.
+
+- The width is 2 x 4.8 um of side margin, 8 lanes of 45 um and 7 channels of
+  8 um, 425.6 um. Channels are at most 10 um. A channel carries wires only,
+  because a row under 14 um beside a macro gets no tap cell.
+- The height is 8.6 + 182 + 28 + 46 + 5 um, 269.6 um, which gives 1.58:1.
+- The strip holds the 21.6 um descriptor SRAM with 3.2 um above and below
+  for its halo and the rows that reach its pins.
+- The SRAM row holds the 42 um bank with 2 um above and below for its 1 um
+  halo.
+- The two banks of a pair face their pin edges towards a shared channel of
+  16 um. Three pairs on each side leave a centre gap of about 117 um for the
+  clock root, the time base, the host interface and the crossbar's middle
+  register.
+
+Each descriptor SRAM sits over the west end of its lane, mirrored so that its
+pins face east towards its verdict unit. Every SRAM is placed in R0 or MY, on
+the placement grid, with its M4 pins on one edge.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Block pins
+   * - north
+     - ``core_clk`` at the centre, with ``scan_clk``, ``scan_en`` and
+       ``scan_mode`` east of it and ``frame_sync`` and ``core_rst_n`` west of
+       it. The AXI4-Lite write channels and ``cfg_rst_n`` lie further west,
+       the read channels and ``cfg_clk_out`` further east.
+   * - south
+     - each lane's MAC receive and transmit pins, with ``rx_clk{k}`` and
+       ``rx_rst_n{k}``, directly under lane k, and ``tx_clk`` and
+       ``tx_rst_n`` at the centre
+   * - west
+     - ``scan_in[3:0]`` level with lane 0's chain inputs, ``scan_in[5:4]``
+       in the strip
+   * - east
+     - ``scan_out[3:0]`` level with lane 7's chain outputs,
+       ``scan_out[5:4]`` in the strip
+
+A lane has its pins on M5 at its north and south edges and on M4 at its east
+and west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane edge
+     - Pins
+     - Count
+   * - north, M5
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode``, ``cfg_*``,
+       ``time_now``, ``sched_*``, ``desc_*``, ``verdict_*``, ``cap_*``,
+       ``lane_idle``, ``lane_active``
+     - 376
+   * - south, M5
+     - ``rx_clk``, ``tx_clk``, ``rx_rst_n``, ``tx_rst_n``, ``rx_axis_*``,
+       ``tx_axis_*``
+     - 155
+   * - west, M4
+     - ``scan_in[3:0]``
+     - 4
+   * - east, M4
+     - ``scan_out[3:0]``
+     - 4
+
+At one pin every second M5 track (96 nm), the north pins take 36 um of the
+lane's 45 um edge. The lane chains enter at the west edge and leave at the
+east edge, so chains 0 to 3 run from lane to lane across the channels.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power
+only. The top can therefore cross a lane only on M7, which runs north to
+south. Its east to west signals run in the strip, over the SRAM row and in
+the south margin. The fakeram macros block M1 to M4 only, so M5 and M6 stay
+free over them.
+
+The busiest east to west cuts are checked against the congestion map of the
+top's global route at floorplan freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Tracks
+     - Wires at the busiest cut
+   * - strip, beside a descriptor SRAM
+     - about 570 (M4 above and below the SRAM, M6 over it)
+     - about 270 broadcast wires (``time_now``, ``sched_*``, ``cfg_*``, lane
+       read data and status)
+   * - SRAM row, west or east of the centre gap
+     - about 718 on M6 over the banks, less the power straps
+     - 528 crossbar wires (four lanes' 66-bit capture words towards the
+       centre register and four banks' 66-bit words back)
+
+Power
+-----
+
+Each rail (VDD and VSS) may drop at most 2% from the bumps to any cell, and
+the drops of the two levels add. The budget is split as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.63 V
+     - Measured from
+   * - ``due_lane``
+     - 0.5%
+     - 3.2 mV
+     - the lane's M6 supply pins
+   * - ``due_top``
+     - 1.5%
+     - 9.5 mV
+     - the bumps to the lanes' pins, its own cells and the SRAMs
+
+The lane's grid runs from M1 to M6 and ends in M6 supply pins. The top has
+M1 and M2 rails with M5 and M6 straps in its own regions, macro grids that
+cross each SRAM's M4 supply pins, and M7 to M9 above, with wide M8 and M9
+straps. M7 straps land on the lanes' M6 pins.
+
+The chip's bumps are taken as one 50 um array for each rail, the two arrays
+interleaved by half a pitch. Each rail then has one bump for every
+2,500 um2, about 45 bumps a rail over the die. For every bump to land on a
+strap of its own rail, the M9 straps follow the bump columns, VDD and VSS
+alternately every 25 um. The sign-off sources are placed on the strap
+footprint under each bump.
+
+Each SRAM is taken as 2.5 mW, 50 mW for the 20. The logic's power comes from
+the activity of the sustained workload run and has not been estimated yet.
+It is redone before floorplan freeze.
+
+Timing budget at SS
+-------------------
+
+The budget of one register-to-register ``core_clk`` path at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - RVT
+     - LVT
+   * - period
+     - 813.8 ps
+     - 813.8 ps
+   * - setup uncertainty
+     - − 25 ps
+     - − 25 ps
+   * - scan flop clock to output and setup (``SDFHx1``, ``SDFHx2``)
+     - − 139 to − 158 ps
+     - − 103 to − 119 ps
+   * - 5% derate on about 400 ps of unshared clock path on each side
+     - − 40 ps
+     - − 40 ps
+   * - skew between the launching and capturing branches
+     - − 30 ps
+     - − 30 ps
+   * - left for logic and wire
+     - about 560 ps
+     - about 600 ps
+
+The flop figures are the kit's SS Liberty at a mid-table slew and load. A
+path that starts at an SRAM output has 240 ps of it taken by the SRAM
+(*estimate*), and about 480 ps is left for the wire to a register and its
+setup, so that register is placed at the SRAM's pin edge. A path into an
+SRAM must meet the SRAM's input setup of 55 ps (*estimate*). Every path that
+crosses a lane boundary or runs along the strip has a register at each end,
+and no hop between registers is longer than about 250 um.
+
+Lane port budgets
+-----------------
+
+The lane is timed alone with budgets at its ports, derived from the block's
+budgets and from the registers on both sides of every ``core_clk`` port.
+
+A ``core_clk`` port is driven by a register on one side and taken by a
+register on the other, both in the leaf window. Of the 813.8 ps between their
+edges the lane takes 30% (244 ps) for the wire between its pin and its
+register, its register's setup or clock to output, and the uncertainty. The
+top takes 70% (570 ps) for its register, its wire of up to 250 um, the derate
+and the skew. With the slowest scan flop (117 ps to its output), a repeated
+wire of 250 um at about 1 ps per um, the derate and the skew, the top's side
+needs about 440 ps, well inside 570 ps.
+
+A MAC port passes from the block's pin through the south margin to the
+lane's pin, and its clock passes a test multiplexer on the way. The lane's
+budget is the block's 1,150 ps plus 100 ps for that wire, buffer and
+multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Clock
+     - Budget at the lane
+   * - ``cfg_clear``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``time_now``, ``sched_valid``, ``sched_first``,
+       ``sched_data``, ``desc_ready``, ``desc_done``, ``cap_enable``
+     - ``core_clk``
+     - input 570 ps
+   * - ``cfg_ack``, ``cfg_rdata``, ``sched_ready``, ``desc_valid``,
+       ``desc_addr``, ``desc_data``, ``verdict_*``, ``cap_valid``,
+       ``cap_first``, ``cap_data``, ``lane_idle``, ``lane_active``
+     - ``core_clk``
+     - output 570 ps
+   * - ``rx_axis_tdata``, ``_tkeep``, ``_tvalid``, ``_tlast``, ``_tuser``
+     - ``rx_clk``
+     - input 1,250 ps
+   * - ``rx_axis_tready``
+     - ``rx_clk``
+     - output 1,250 ps
+   * - ``tx_axis_tdata``, ``_tkeep``, ``_tvalid``, ``_tlast``
+     - ``tx_clk``
+     - output 1,250 ps
+   * - ``tx_axis_tready``
+     - ``tx_clk``
+     - input 1,250 ps
+   * - ``scan_in``, ``scan_out``
+     - ``scan_clk``, ``shift`` only
+     - 3.5 ns in and out, the block's 3.0 ns and 0.5 ns for the top's wire
+
+The ``core_clk`` budgets are taken between register edges. With ``core_clk``
+propagated inside the lane from its pin, the input delays become 570 ps plus
+the lane's own insertion from pin to register (about 225 ps in the trunk
+budget), and the output delays 570 ps minus it, because the top's registers
+are clocked in the same leaf window as the lane's. The resets are
+synchronized inside the lane and carry no budget.
+
+At the MAC inputs the data may change at the clock edge of the block's pin,
+while the capturing register's clock arrives up to the insertion limit later.
+Hold is met by delay in the input path, which the setup room of these ports
+allows.
+
+Throughput
+----------
+
+At line rate each lane takes one 64-bit word on every ``rx_clk`` cycle,
+25 Gb/s, 200 Gb/s for the eight. A lane's pipeline is built for more than
+that: the matcher takes one header every cycle and the decompressor one PRB
+every two cycles, while the line brings one PRB every 11 cycles.
+
+The testbench measures the figures below and prints each on a line of its own
+as ``FIGURE name value``. Each run is selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - How it is measured
+     - Target
+   * - ``rx_gbps``
+     - ``workload``
+     - All eight lanes are driven at full rate, with ``tvalid`` high and
+       sections that match the schedule. The testbench counts 64 bits for each
+       accepted transfer, sums them over the lanes and divides by the measured
+       window, which starts after every lane has given its first verdict.
+     - at least 199
+   * - ``verdict_latency_cycles``
+     - ``workload``
+     - The testbench reads the last-verdict registers during the run and
+       prints the largest ``LAST_COMMIT`` minus ``LAST_ARRIVAL``.
+     - at most 10 (8 by design)
+   * - ``cycles_per_prb``
+     - ``capacity``
+     - One lane's ``rx_clk`` is driven faster than the lane drains, so that
+       its FIFO stays full, with sections of 273 PRBs and no capture. The
+       testbench divides the core cycles of the measured window by the PRBs
+       that the lane accepted at its MAC port in that window.
+     - 2
+   * - ``cycles_per_header``
+     - ``capacity``
+     - As above, with sections of one PRB. For every header the testbench
+       takes the cycle in which its verdict is on the lane's ``verdict_*``
+       port, less its arrival tick and less the four stages before the port,
+       and prints the largest value.
+     - 1
+
+The workload run also records the switching activity that the power estimate
+uses.
+
+Note that the port cannot bring one header every cycle. A section is at
+least 34 bytes and the FIFO gives 16 bytes a cycle, so headers arrive at most
+once every 2.125 cycles. The figure ``cycles_per_header`` therefore shows
+that no header waits at the matcher, which is what one header a cycle
+requires at the rate that the port can deliver.
+
+None of these figures has been measured yet.
+
+Targets
+-------
+
+The targets hold at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
+No run has measured any of them yet, so the last column says "not yet run"
+until one has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Checked by
+     - Result
+   * - lane utilization
+     - 62% of the final placed cells
+     - utilization script
+     - not yet run
+   * - channels between lanes
+     - at most 10 um
+     - utilization script (floorplan settings)
+     - not yet run
+   * - setup uncertainty
+     - 25 ps ``core_clk``, 50 ps ``cfg_clk``, 75 ps ``rx_clk`` and ``tx_clk``,
+       100 ps ``scan_clk``
+     - sign-off sdc check
+     - not yet run
+   * - hold uncertainty
+     - 10 ps on every clock
+     - sign-off sdc check
+     - not yet run
+   * - MAC receive
+     - inputs valid 1,150 ps after ``rx_clk``, and ``tready`` required
+       1,150 ps before it
+     - sign-off sdc and slack checks
+     - not yet run
+   * - MAC transmit
+     - outputs required 1,150 ps before ``tx_clk``, and ``tready`` valid
+       1,150 ps after it
+     - sign-off sdc and slack checks
+     - not yet run
+   * - AXI4-Lite
+     - 895 ps in and out
+     - sign-off sdc and slack checks
+     - not yet run
+   * - ``frame_sync``
+     - 325 ps
+     - sign-off sdc and slack checks
+     - not yet run
+   * - ``core_clk`` insertion
+     - at most 595 ps to any flop or SRAM pin
+     - skew script
+     - not yet run
+   * - ``core_clk`` skew
+     - at most 100 ps block-wide, 80 ps within a lane or top region
+     - skew script
+     - not yet run
+   * - ``cfg_clk`` insertion
+     - at most 420 ps
+     - skew script
+     - not yet run
+   * - ``rx_clk`` and ``tx_clk`` insertion
+     - at most 595 ps
+     - skew script
+     - not yet run
+   * - ``rx_clk`` and ``tx_clk`` skew
+     - at most 80 ps for each ``rx_clk``, 100 ps for ``tx_clk``
+     - skew script
+     - not yet run
+   * - routed trunk arrivals
+     - within 20 ps of the trunk budget
+     - skew script
+     - not yet run
+   * - regional enable paths
+     - one cycle, setup met against the gate's own arrival
+     - skew script
+     - not yet run
+   * - gated ``core_clk`` flops
+     - at least 90% behind a regional or local gate
+     - own script, planned
+     - not yet run
+   * - SLVT cells
+     - at most 25% of instances
+     - own script, planned
+     - not yet run
+   * - IR drop
+     - at most 2% per rail, SRAMs at 2.5 mW
+     - sign-off ir check at both levels
+     - not yet run
+   * - receive throughput
+     - ``rx_gbps`` at least 199
+     - testbench, ``workload``
+     - not yet run
+   * - verdict latency, from a header's last word leaving the receive FIFO
+     - ``verdict_latency_cycles`` at most 10
+     - testbench, ``workload``
+     - not yet run
+   * - lane capacity
+     - ``cycles_per_prb`` 2, ``cycles_per_header`` 1
+     - testbench, ``capacity``
+     - not yet run
