@@ -228,25 +228,26 @@ result at the end of that cycle.
      - window check, class formed
      - lane's ``verdict_*`` port registers, north edge
    * - A + 5
-     - verdict crosses into the strip, arbitration for the descriptor SRAM
-     - descriptor SRAM address (the SRAM samples it), header fields
+     - verdict crosses into the strip
+     - request register beside the descriptor SRAM
    * - A + 6
-     - descriptor read (SRAM output 240 ps, *estimate*)
-     - register at the SRAM's output
+     - descriptor SRAM addressed, the verdict read taking priority
+     - the SRAM's own input (the descriptor read)
    * - A + 7
-     - descriptor fields compared with the header's
-     - final class
+     - descriptor on the SRAM output (240 ps, *estimate*)
+     - register at the SRAM's output
    * - A + 8
-     - counters and last-verdict registers written (the commit tick)
-     - verdict counters
+     - descriptor fields compared with the header's, final class selected
+     - verdict counters and last-verdict registers (the commit tick)
    * - A + 9, A + 10
      - reserve
      -
 
-Verdicts that need no descriptor (``UNMATCHED``, ``AMBIGUOUS`` and
-``MALFORMED``) pass through the same stages with the read skipped, so the
-verdict unit commits every verdict but ``MISSING`` eight cycles after the
-lane read it.
+Only ``ON_TIME``, ``EARLY`` and ``LATE`` verdicts read the descriptor. The
+others pass through the same stages with the read skipped, so the verdict
+unit commits every verdict but ``MISSING`` eight cycles after the lane read
+it. In cycle A + 8 both candidate counter values are formed before the
+compare settles, so that the compare only selects between them.
 
 Clocks and modes
 ----------------
