@@ -586,12 +586,13 @@ M1 and M2 rails with M5 and M6 straps in its own regions, macro grids that
 cross each SRAM's M4 supply pins, and M7 to M9 above, with wide M8 and M9
 straps. M7 straps land on the lanes' M6 pins.
 
-The chip's bumps are taken as one 50 um array for each rail, the two arrays
-interleaved by half a pitch. Each rail then has one bump for every
-2,500 um2, about 45 bumps a rail over the die. For every bump to land on a
-strap of its own rail, the M9 straps follow the bump columns, VDD and VSS
-alternately every 25 um. The sign-off sources are placed on the strap
-footprint under each bump.
+The chip's bumps are taken as one 50 um array for each rail, the VSS array
+shifted from the VDD array by half a pitch in both directions. Each rail
+then has one bump for every 2,500 um2. With 16 um pads that must lie wholly
+over the die, that makes 40 bumps for each rail. The M9 straps of each rail
+repeat every 8.64 um, dense enough that every pad lies over
+straps of both rails, so the arrays need no alignment with the grid. The
+sign-off sources are placed on the strap footprint under each pad.
 
 Each SRAM is taken as 2.5 mW, 50 mW for the 20. The logic's power comes from
 the activity of the sustained workload run and has not been estimated yet.
