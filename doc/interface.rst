@@ -320,9 +320,10 @@ followed by its PRBs:
        then 24 mantissas of 9 bits (I0, Q0, I1, Q1 ... Q11), most significant
        bit first
 
-A section whose PRBs would pass subcarrier 273 (startPrbu + numPrbu > 273)
-is malformed. A section header with a udCompHdr other than ``0x91`` is judged
-(normally a mismatch), and the rest of its frame is skipped. The header's
+A section whose PRBs would run past the 273 PRBs of the carrier
+(startPrbu + numPrbu > 273) is malformed. A section header with a udCompHdr
+other than ``0x91`` is judged (normally a mismatch), and the rest of its frame
+is skipped. The header's
 arrival tick is the tick at which the FIFO word that holds its last byte
 (byte +5) is read.
 
