@@ -72,10 +72,10 @@ The MAC writes 64-bit words, with ``tkeep``, ``tlast`` and ``tuser``, into an
 asynchronous FIFO of 16 words on ``rx_clk``. The pointers cross in Gray code
 through three-stage synchronizers. The core side reads up to two words a
 cycle, 16 bytes, about six times the line rate, so the FIFO normally holds
-only a few words. The read side holds back only in two cases: when the
-decompressor has not finished the previous PRB, and when a capture bank is
-taking this lane and the capture buffer is full. Both act before the next
-header is read, so neither changes verdict timing. The cycle in which a
+only a few words. The read side holds back in only two cases. It waits
+while the decompressor has not finished the previous PRB, and while a
+capture bank is taking this lane and the capture buffer is full. Both act
+before the next header is read, so neither changes verdict timing. The cycle in which a
 header's last word is read is that header's arrival tick.
 
 Header parser
@@ -107,9 +107,9 @@ Window checker
 
 The window checker classifies each matched header from the difference
 between its arrival tick and its entry's symbol tick, as the section Match
-key and verdicts of the document Interface defines. It needs two 32-bit
-subtractions and three signed compares, which fit one cycle at RVT. The
-class is registered at the lane's north pins.
+key and verdicts of the document Interface defines. It forms one 32-bit
+difference and compares it with three bounds, and the class is registered at
+the lane's north pins.
 
 Decompressor
 ~~~~~~~~~~~~
@@ -705,7 +705,7 @@ Throughput
 
 At line rate each lane takes one 64-bit word on every ``rx_clk`` cycle,
 25 Gb/s, 200 Gb/s for the eight. A lane's pipeline is built for more than
-that: the matcher takes one header every cycle and the decompressor one PRB
+that. The matcher takes one header every cycle and the decompressor one PRB
 every two cycles, while the line brings one PRB every 11 cycles.
 
 The testbench measures the figures below and prints each on a line of its own
@@ -759,9 +759,9 @@ None of these figures has been measured yet.
 Targets
 -------
 
-The targets hold at SS (0.63 V, 100 C) for setup and at SS and FF for hold.
-No run has measured any of them yet, so the last column says "not yet run"
-until one has.
+The targets hold at the corners given at the head of this page. No run has
+measured any of them yet, so the last column says "not yet run" until one
+has.
 
 .. list-table::
    :header-rows: 1
