@@ -463,7 +463,8 @@ Die and bands
 The sizes are derived as follows.
 
 - The width is 2 x 4.8 um of side margin, 8 lanes of 45 um and 7 channels of
-  8 um, 425.6 um. Channels are at most 10 um. A channel carries wires only,
+  8 um, 425.6 um, which the 0.432 um macro grid rounds up to about 427 um.
+  Channels are at most 10 um. A channel carries wires only,
   because a row under 14 um beside a macro gets no tap cell.
 - The height is 8.6 + 182 + 28 + 46 + 5 um, 269.6 um, which gives 1.58:1.
 - The strip holds the 21.6 um descriptor SRAM with 3.2 um above and below
