@@ -239,8 +239,8 @@ behind it is in reset.
      - 16 ``tx_clk`` cycles
      - Flushes every lane's transmit FIFO on both sides. Messages that are not
        yet sent, including one in flight, are dropped and counted in
-       ``TX_RESET_MESSAGES``. A message cut short is ended towards the MAC with
-       ``tlast`` only if the MAC side is not in reset.
+       ``TX_RESET_MESSAGES``. A message in flight is cut without ``tlast``;
+       the MAC is expected to take the same reset.
 
 A FIFO side stays in reset until both of its sides are out of reset. A lane's
 clock gate is held open while any reset that reaches the lane is asserted and
@@ -379,7 +379,8 @@ window max, ``LATE`` up to window max + late grace. An entry stops matching
 for headers whose arrival tick is later than that; such a header is
 ``UNMATCHED``.
 
-A MAC error is known only at the frame's end, so headers of that frame that
+A ``MALFORMED`` verdict takes as its arrival tick the tick of the FIFO read
+at which the fault was found. A MAC error is known only at the frame's end, so headers of that frame that
 were already judged keep their verdicts, and the frame adds one ``MALFORMED``.
 
 Only ``ON_TIME``, ``EARLY``, ``LATE`` and ``MISMATCH`` verdicts credit their
@@ -718,8 +719,9 @@ are 32 bits, wrap, and are cleared by ``core_rst_n`` and by
      - RO
      - messages dropped by ``tx_rst_n``
 
-The configuration registers (RW) are cleared by ``cfg_rst_n`` only. The
-lane's counters are cleared by ``core_rst_n`` only.
+The configuration registers (RW) are cleared by ``cfg_rst_n`` only, except
+``TICK`` and ``FRAME``, which are the time base and are cleared by
+``core_rst_n``. The lane's counters are cleared by ``core_rst_n`` only.
 
 The schedule SRAMs have no byte write. A 64-bit word is written as its low
 half and then its high half: the low half is held in the bridge and the word
