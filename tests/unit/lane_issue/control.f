@@ -1,0 +1,2 @@
+../../../rtl/lane/due_lane_control.sv
+tb_control.sv

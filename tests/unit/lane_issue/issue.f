@@ -1,0 +1,2 @@
+../../../rtl/lane/due_lane_issue.sv
+tb_issue.sv

@@ -1,0 +1,2 @@
+../../../rtl/lane/due_lane_registers.sv
+tb_registers.sv
