@@ -141,10 +141,16 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Keep half of each bank pin channel free
 # Hold buffers on the SRAM inputs and the pin escapes need room at the channel mouths.
+# The blockage stops 1 um short of the row ends, where the end caps stand.
 foreach gap $channels {
   lassign $gap x0 x1
-  create_blockage -region [list [expr {$x0 + $halo}] $bank_y [expr {$x1 - $halo}] [expr {$bank_y + $bank_h}]] -max_density 50
+  create_blockage -region [list [expr {$x0 + $halo + 1.0}] $bank_y [expr {$x1 - $halo - 1.0}] [expr {$bank_y + $bank_h}]] -max_density 50
 }
+
+# Keep the placer out of the south margin
+# The margin holds the port clock muxes and the tx_clk tree. Without this the
+# placer spills centre logic into it, under the lanes from where it belongs.
+create_blockage -region [list $core_margin $core_margin [expr {$die_w - $core_margin}] $lane_y] -soft
 
 # Place the MAC pins straight under their lanes' pins
 proc on_track {value offset pitch} {
