@@ -53,7 +53,7 @@ module tb_cplane;
     .vlan_enable        (vlan_enable),
     .message_valid      (message_valid),
     .message_ready      (message_ready),
-    .message_descriptor (message_descriptor),
+    .message_fields     (message_descriptor[56:32]),
     .message_section    (message_section),
     .write_valid        (write_valid),
     .write_ready        (write_ready),

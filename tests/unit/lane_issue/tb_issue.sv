@@ -27,7 +27,7 @@ module tb_issue;
   logic [63:0] alloc_descriptor;
   logic        message_valid;
   logic        message_ready;
-  logic [56:0] message_descriptor;
+  logic [24:0] message_fields;
   logic [60:0] message_section;
   logic        issued;
   logic        table_full;
@@ -54,7 +54,7 @@ module tb_issue;
     .alloc_descriptor   (alloc_descriptor),
     .message_valid      (message_valid),
     .message_ready      (message_ready),
-    .message_descriptor (message_descriptor),
+    .message_fields     (message_fields),
     .message_section    (message_section),
     .issued             (issued),
     .table_full         (table_full),
@@ -197,7 +197,7 @@ module tb_issue;
           alloc_key != {head.second[15:0], head.first[43:40], head.first[47:44],
                         head.first[51:48], head.second[27:16]} ||
           alloc_start_prb != head.second[37:28] || alloc_num_prb != head.second[45:38] ||
-          message_descriptor != head.first[56:0] || message_section != head.second[60:0]) begin
+          message_fields != head.first[56:32] || message_section != head.second[60:0]) begin
         $display("ERROR: issued fields differ from section %0d", head.second[15:0]);
         errors++;
       end
