@@ -19,11 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the top grid
 # Rails and M5 and M6 straps stop at the lanes, whose own grid ends in M6 pins.
 # M7 crosses the lanes, and wide M8 and M9 straps carry the current from the bumps.
+# M6 straps are 0.16 um wide because the strip and the SRAM row are short of
+# east-west tracks; 0.288 um cut the drop by 0.1% and added half again to the
+# global route's overflow.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid top -layer M6 -width 0.16 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.64 -offset 2.16
@@ -113,7 +116,7 @@ foreach net {VDD VSS} {
     if {$count == 0} {
       error "pdn: no $net strap under the bump at $bx $by"
     }
-    puts $vsrc [format "%.3f,%.3f,%.1f,0.63" $bx $by $pad]
+    puts $vsrc [format "%.3f,%.3f,%.1f,%.2f" $bx $by $pad [expr {$net eq "VDD" ? 0.63 : 0.0}]]
   }
   close $vsrc
   puts $sources "sources.$net = \[\n  [join $points ",\n  "]\n\]"

@@ -30,13 +30,13 @@ $(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST)
 $(TOP_BUILD)/pdn.odb: flow/top/pdn.tcl $(TOP_BUILD)/floorplan.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/pdn.tcl > $(TOP_BUILD)/pdn.log
 
-$(TOP_BUILD)/place.odb: flow/top/place.tcl $(TOP_BUILD)/pdn.odb
+$(TOP_BUILD)/place.odb: flow/top/place.tcl flow/top/timing.tcl $(TOP_BUILD)/pdn.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/place.tcl > $(TOP_BUILD)/place.log
 
-$(TOP_BUILD)/reports/congestion.rpt: flow/top/route_estimate.tcl $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/reports/congestion.rpt: flow/top/route_estimate.tcl flow/top/timing.tcl $(TOP_BUILD)/place.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/route_estimate.tcl > $(TOP_BUILD)/route_estimate.log
 
-$(TOP_BUILD)/reports/ir.rpt: flow/top/ir.tcl $(TOP_BUILD)/place.odb
+$(TOP_BUILD)/reports/ir.rpt: flow/top/ir.tcl flow/top/timing.tcl $(TOP_BUILD)/place.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/ir.tcl > $(TOP_BUILD)/ir.log
 
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
