@@ -156,9 +156,12 @@ module tb_registers;
 
   // Pulse random counter events and count them
   bit pulsing;
+  bit pulsing_all;
 
   always @(posedge clk) begin
-    if (pulsing) begin
+    if (pulsing_all) begin
+      events <= 8'hFF;
+    end else if (pulsing) begin
       events <= 8'($urandom) & 8'($urandom);
     end else begin
       events <= '0;
@@ -182,6 +185,7 @@ module tb_registers;
     $display("tb_registers: seed %0d", seed);
     errors        = 0;
     pulsing       = 1'b0;
+    pulsing_all   = 1'b0;
     cfg_valid     = 1'b0;
     cfg_write     = 1'b0;
     cfg_addr      = '0;
@@ -236,6 +240,13 @@ module tb_registers;
     repeat (3) @(posedge clk);
     check_outputs();
     check_all_reads("after clear");
+
+    $display("tb_registers: counters across the carry between their halves");
+    pulsing_all = 1'b1;
+    repeat (65536 + $urandom_range(0, 200)) @(posedge clk);
+    pulsing_all = 1'b0;
+    repeat (4) @(posedge clk);
+    check_all_reads("after the carry");
 
     repeat (2) @(negedge clk);
     if (ack_due.size() != 0) begin

@@ -11,6 +11,7 @@ module tb_tx_fifo;
   int          tx_half;
   int          ready_percent;
   int          messages_target;
+  bit          verbose;
 
   logic core_clk = 1'b0;
   logic tx_clk   = 1'b0;
@@ -26,6 +27,7 @@ module tb_tx_fifo;
     if (!$value$plusargs("mode=%d", mode)) begin
       mode = $urandom_range(3);
     end
+    verbose         = $test$plusargs("verbose");
     core_half       = 407;
     tx_half         = $urandom_range(300, 3000);
     ready_percent   = $urandom_range(20, 100);
@@ -162,6 +164,8 @@ module tb_tx_fifo;
       held_valid = tx_axis_tvalid && !tx_axis_tready;
       held_data  = tx_axis_tdata;
       if (tx_axis_tvalid && tx_axis_tready) begin
+        if (verbose) $display("tb_tx_fifo: word %0d of message %0d at %0t", tx_axis_tdata[7:0],
+                              tx_axis_tdata[63:32], $time);
         check_word(tx_axis_tdata, tx_axis_tkeep, tx_axis_tlast);
       end
     end
@@ -217,16 +221,20 @@ module tb_tx_fifo;
     repeat ($urandom_range(0, 50)) @(posedge core_clk);
     #($urandom_range(1, 2 * core_half - 1));
     core_rst_n = 1'b0;
+    if (verbose) $display("tb_tx_fifo: core reset at %0t", $time);
     #(2 * core_half * ($urandom_range(0, 3) == 0 ? 64 : $urandom_range(64, 300)));
     core_rst_n = 1'b1;
+    if (verbose) $display("tb_tx_fifo: core reset released at %0t", $time);
   endtask
 
   task automatic pulse_tx_reset();
     repeat ($urandom_range(0, 50)) @(posedge core_clk);
     #($urandom_range(1, 2 * tx_half - 1));
     tx_rst_n = 1'b0;
+    if (verbose) $display("tb_tx_fifo: tx reset at %0t", $time);
     #(2 * tx_half * ($urandom_range(0, 3) == 0 ? 16 : $urandom_range(16, 80)));
     tx_rst_n = 1'b1;
+    if (verbose) $display("tb_tx_fifo: tx reset released at %0t", $time);
   endtask
 
   initial begin
