@@ -103,7 +103,7 @@ module tb_time_base;
     load_value = 32'hFFFF_FFF0;
     @(negedge clk);
     tick_load = 1'b0;
-    repeat (2) @(negedge clk);
+    @(negedge clk);
     if (tick !== 32'hFFFF_FFF0) begin
       fail("tick load");
     end

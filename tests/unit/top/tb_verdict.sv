@@ -206,17 +206,24 @@ module tb_verdict;
     expect_equal("descriptor word 6 high half", data, 32'h0043_1240);
 
     $display("clear in the commit cycle wins");
-    verdict(3'd0, 6'd2, 8'h30, 4'h3, 1'b0);
-    repeat (2) @(posedge clk);
-    @(negedge clk);
-    counter_clear = 1'b1;
-    @(negedge clk);
-    counter_clear = 1'b0;
-    repeat (4) @(posedge clk);
-    host_read(16'h0100, 1'b0, data);
-    expect_equal("ON_TIME count after clear", data, 32'd0);
-    host_read(16'h0208, 1'b0, data);
-    expect_equal("last verdict after clear", data, 32'd0);
+    for (int lead = 1; lead <= 2; lead++) begin
+      // The clear input acts one cycle later, against a commit at the end of A+8
+      fork
+        verdict(3'd0, 6'd2, 8'h30, 4'h3, 1'b0);
+        begin
+          @(negedge clk);
+          repeat (lead) @(negedge clk);
+          counter_clear = 1'b1;
+          @(negedge clk);
+          counter_clear = 1'b0;
+        end
+      join
+      repeat (6) @(posedge clk);
+      host_read(16'h0100, 1'b0, data);
+      expect_equal($sformatf("ON_TIME count, clear %0d cycles after the verdict", lead), data, (lead == 2) ? 32'd0 : 32'd1);
+      host_read(16'h0208, 1'b0, data);
+      expect_equal("last verdict valid", 32'(data[16]), (lead == 2) ? 32'd0 : 32'd1);
+    end
 
     if (takes.size() != 0) begin
       $display("ERROR: %0d taken writes never answered", takes.size());
