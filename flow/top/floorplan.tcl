@@ -123,7 +123,9 @@ foreach pair $pairs mirrored $mirrored_pairs {
   lappend channels [list [expr {$mirror_east_x + $bank_w}] $mirror_x]
   set x [snap [expr {$east_x + $bank_w + $pair_gap}] $step_x]
 }
-set centre_gap [expr {$mirror_east_x - ($x - $pair_gap)}]
+set gap_x0 [expr {$east_x + $bank_w}]
+set gap_x1 $mirror_east_x
+set centre_gap [expr {$gap_x1 - $gap_x0}]
 
 # Hold every macro in place
 foreach kind {lane capture schedule descriptor} {
@@ -146,6 +148,37 @@ foreach gap $channels {
   lassign $gap x0 x1
   create_blockage -region [list [expr {$x0 + $halo + 1.0}] $bank_y [expr {$x1 - $halo - 1.0}] [expr {$bank_y + $bank_h}]] -max_density 50
 }
+
+# Hold the crossbar's centre registers in the middle of the centre gap
+# Each one takes a lane's word from up to 200 um away and drives its bank as far
+# again, so the placer must not pull it towards either end. The placer keeps
+# other cells out of a region, so the box is sized for these registers at half
+# density.
+set members {}
+set member_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {u_capture[./]centre_} [$inst getName]]} {
+    lappend members $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+if {[llength $members] == 0} {
+  error "floorplan: no centre register of the capture crossbar found"
+}
+set box_h [expr {$bank_h / 2}]
+set box_w [expr {2.0 * $member_area / $box_h}]
+set box_x0 [expr {($gap_x0 + $gap_x1 - $box_w) / 2}]
+set box_y0 [expr {$bank_y + ($bank_h - $box_h) / 2}]
+set region [odb::dbRegion_create $block crossbar_centre]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($box_x0 * $dbu)}] [expr {round($box_y0 * $dbu)}] \
+  [expr {round(($box_x0 + $box_w) * $dbu)}] [expr {round(($box_y0 + $box_h) * $dbu)}]
+set group [odb::dbGroup_create $region crossbar_centre]
+foreach inst $members {
+  $group addInst $inst
+}
+puts [format "floorplan: %d centre registers held in %.1f x %.1f um at the centre" [llength $members] $box_w $box_h]
 
 # Keep the placer out of the south margin
 # The margin holds the port clock muxes and the tx_clk tree. Without this the

@@ -1,6 +1,7 @@
 # Top timing setup
 
 # Read the constraints and the wire values
+# The constraints carry the 5% derate for on-chip variation and 10% on the SRAMs.
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -9,11 +10,6 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Bar the kit's smallest cells, and cells that the scan swap or the trunk own
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx*}
-
-# Derate for on-chip variation, and the SRAMs' typical views by 10%
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
 
 # Find the macros and the regional gates
 proc driver {term} {
@@ -87,7 +83,15 @@ proc report_budget_paths {prefix} {
   foreach index [lsort [array names ::lanes]] {
     report_group "lane $index capture words into the crossbar" 3 -through [get_pins [$::lanes($index) getName]/cap_*]
   }
+  set centre {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {u_capture[./]centre_} [$inst getName]]} {
+      lappend centre [$inst getName]/D
+    }
+  }
+  report_group "crossbar centre registers" 3 -to [get_pins $centre]
   foreach index [lsort [array names ::captures]] {
+    report_group "capture bank $index write data" 3 -to [get_pins [$::captures($index) getName]/wd_in*]
     report_group "capture bank $index inputs" 3 -to [get_pins [$::captures($index) getName]/*_in*]
   }
   set file [open ${prefix}_groups.rpt w]
