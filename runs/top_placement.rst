@@ -114,7 +114,9 @@ the floorplan cannot shorten them further.
 Decisions
 ---------
 
-Each change below was kept because of the figures beside it.
+Each change below was kept because of the figures beside it. The first two
+were measured with a stand-in constraint file of the same clocks and port
+budgets, before the project's top constraints existed.
 
 .. list-table::
    :header-rows: 1

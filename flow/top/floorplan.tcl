@@ -52,6 +52,7 @@ proc snap {value step} {
 set step_x 0.432
 set step_y 2.16
 
+# Read the macro outlines
 proc outline {inst} {
   set master [$inst getMaster]
   return [list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]]
@@ -73,6 +74,9 @@ set sram_row 46.0
 set north 5.0
 set die_w [expr {ceil((2 * $side + 7 * $lane_pitch + $lane_w) / $step_x) * $step_x}]
 set die_h [snap [expr {$south + $lane_h + $strip + $sram_row + $north}] $step_y]
+if {$lane_pitch - $lane_w > 10.0} {
+  error "floorplan: lane channel [expr {$lane_pitch - $lane_w}] um is over 10 um"
+}
 set lane_y $south
 set strip_y [expr {$lane_y + $lane_h}]
 set row_y [expr {$strip_y + $strip}]
@@ -206,7 +210,7 @@ foreach bterm [$block getBTerms] {
   } else {
     continue
   }
-  lassign [pin_centre [dict get $macros(lane) $index] $pin] x y
+  set x [lindex [pin_centre [dict get $macros(lane) $index] $pin] 0]
   place_pin -pin_name $name -layer M5 -location [list [on_track $x 0.012 0.048] 0.04] -force_to_die_boundary
   lappend placed $name
 }
@@ -331,7 +335,7 @@ set row_above [expr {$strip_y + $halo + 0.3}]
 dict for {index lane} $macros(lane) {
   set gate [[driver [$lane findITerm core_clk]] getInst]
   set enable [[driver [$gate findITerm ENA]] getInst]
-  lassign [pin_centre $lane core_clk] x y
+  set x [lindex [pin_centre $lane core_clk] 0]
   place_cell $gate $x $row_above
   place_cell $enable [expr {$x + 1.5}] $row_above
   set gates($index) $gate
@@ -357,8 +361,7 @@ place_cell [[driver [$bank_gate findITerm ENA]] getInst] [expr {$centre + 5.0}] 
 set bottom_row [expr {$core_margin + 1.0}]
 dict for {index lane} $macros(lane) {
   set mux [[driver [$lane findITerm rx_clk]] getInst]
-  lassign [pin_centre $lane rx_clk] x y
-  place_cell $mux $x $bottom_row
+  place_cell $mux [lindex [pin_centre $lane rx_clk] 0] $bottom_row
 }
 place_cell [[driver [[dict get $macros(lane) 0] findITerm tx_clk]] getInst] $centre $bottom_row
 
