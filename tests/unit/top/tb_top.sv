@@ -27,9 +27,9 @@ module tb_top;
   logic        s_axil_rvalid;
   logic        s_axil_rready = 1'b0;
   logic [7:0]  rx_clk = '0;
-  logic [7:0]  rx_rst_n = '1;
+  logic [7:0]  rx_rst_n = '0;
   logic        tx_clk = 1'b0;
-  logic        tx_rst_n = 1'b1;
+  logic        tx_rst_n = 1'b0;
   logic        scan_clk = 1'b0;
   logic        scan_en = 1'b0;
   logic        scan_mode = 1'b0;
@@ -182,10 +182,12 @@ module tb_top;
   int          gate_edges;
 
   initial begin
-    $display("both resets for 64 cycles");
+    $display("every reset for 64 cycles");
     core_cycles(70);
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
+    rx_rst_n = '1;
+    tx_rst_n = 1'b1;
 
     $display("access in the first cycle after the resets");
     read_expect(16'h0000, 32'h4455_4501);
