@@ -9,6 +9,9 @@ mkdir -p "$build"
 seed=${SEED:-1}
 failures=0
 
+# Take the four-state simulator's command from the tool settings
+. "$root/tools/simulators.sh"
+
 common="$root/rtl/common/due_sram_128x64.sv $root/rtl/common/due_sram_256x64.sv $root/tb/models/fakeram7_128x64.sv $root/tb/models/fakeram_256x64.sv"
 lane_files=$(realpath ${LANE_FILES:-$(ls "$root"/rtl/lane/*.sv 2>/dev/null)})
 
@@ -40,7 +43,7 @@ for bench in tb_verdict tb_time_base tb_schedule_reader tb_capture tb_top; do
   list=$build/$bench.f
   log=$build/$bench.sim.log
   printf '%s\n' $files >"$list"
-  if (cd "$build" && timeout 900 poppy sim -f "$list" --top "$bench" --seed "$seed") >"$log" 2>&1 \
+  if (cd "$build" && timeout 900 $FOUR_STATE_SIM -f "$list" --top "$bench" --seed "$seed") >"$log" 2>&1 \
      && grep -q "^PASS $bench" "$log"; then
     echo "PASS $bench simulator"
   else
