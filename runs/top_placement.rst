@@ -165,6 +165,17 @@ on VDD (1.05%) at ``u_capture_sram7`` and 7.20 mV on VSS (1.14%) at
 outline (13.1 mW), which is an assumption until the lane's power run exists.
 The source points for sign-off are written to ``build/top/power/``.
 
+Checks
+------
+
+The floorplan stops with an error when a macro of a band is missing, when a
+lane channel would exceed 10 um, when a port has no place in the pin order
+or when the crossbar's centre registers cannot be found; the power grid stops
+when a bump has no strap of its net under its pad. Given the earlier stand-in
+netlist, which has no centre registers, the floorplan ended as it should::
+
+    Error: floorplan.tcl, 172 floorplan: no centre register of the capture crossbar found
+
 Not done
 --------
 
