@@ -14,6 +14,10 @@ TOP_ENV := PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_BUILD) THREADS=$(TOP_T
 TOP_RUN = $(or $(PNR),$(error PNR is not set: the make include in tools/ names the layout tool))
 TOP_IMAGE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(TOP_THREADS)
 
+# Run the top's stages on their own thread count
+$(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb $(TOP_BUILD)/reports/congestion.rpt \
+  $(TOP_BUILD)/reports/ir.rpt: private THREADS = $(TOP_THREADS)
+
 .PHONY: top-floorplan top-pdn top-place top-route-estimate top-ir top-images
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
