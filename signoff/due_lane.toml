@@ -6,3 +6,53 @@ patience = 2
 synth = "build/lane/synth/due_lane.v"
 def = "build/lane/final/due_lane.def"
 gds = "build/lane/final/due_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/due_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/due_lane.shift.sdc"]
+
+# Port budgets of the lane, from the top's strip hops and MAC ports
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["cfg_*", "time_now*", "sched_*", "desc_*", "verdict_*", "cap_*", "lane_*"]
+modes = ["func"]
+input_ns = [0.0, 0.46]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = ["rx_axis_*", "tx_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 1.2]
+output_ns = [0.0, 1.2]
+
+# Scan chains join the neighbouring lanes on core_clk in functional mode
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops, chains and lockup latches are put in after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock and at the end of each chain"

@@ -14,3 +14,31 @@ model = ["tb/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/due_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/due_top.shift.sdc"]
+
+# Every other port is held by the tester against scan_clk in shift mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# Scan chains in functional mode keep the lanes' hop budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.25]
+
+[[macro]]
+name = "due_lane"
+lef = "build/lane/abstract/due_lane.lef"
+gds = "build/lane/final/due_lane.gds"
+lib = { slow = "build/lane/abstract/due_lane_SS.lib", typical = "build/lane/abstract/due_lane_TT.lib", fast = "build/lane/abstract/due_lane_FF.lib" }
