@@ -21,6 +21,7 @@ module tb_capture;
   logic [31:0]      response_data;
   int               errors = 0;
   int               lane_word [8];
+  int               read_cycles;
 
   always #0.4069 clk = ~clk;
 
@@ -53,8 +54,10 @@ module tb_capture;
     request_address = 14'((32'h8000 + 2048 * bank + 8 * word + (high ? 4 : 0)) >> 2);
     @(negedge clk);
     request_valid = 1'b0;
+    read_cycles = 1;
     while (!response_valid) begin
       @(negedge clk);
+      read_cycles++;
     end
     data = response_data;
   endtask
@@ -99,6 +102,7 @@ module tb_capture;
     if (!capturing[2] && waited > 2) begin
       fail("host read waited past the end of the capture");
     end
+    $display("reads in mid-capture wait for a free cycle and return the written words");
     host_read(2, 0, 1'b0, first_word);
     host_read(2, 3, 1'b0, data);
     if (data !== first_word + 32'd3) begin
@@ -106,6 +110,9 @@ module tb_capture;
     end
     if ((first_word % 6) != 0) begin
       fail($sformatf("capture did not start with the first word of a section (%0d)", first_word));
+    end
+    if (!capturing[2]) begin
+      fail("bank 2 finished before the reads in mid-capture");
     end
     host_read(2, 0, 1'b1, data);
     if (data !== 32'h0500_0000) begin
@@ -135,6 +142,16 @@ module tb_capture;
     host_read(0, 255, 1'b0, data);
     if ((data % 6) != 255 % 6 || data[31:24] !== 8'd0) begin
       fail("bank 0 last word");
+    end
+
+    $display("a read of an idle bank answers four cycles after the request");
+    host_read(6, 1, 1'b1, data);
+    if (read_cycles != 4 || data !== 32'h0500_0000) begin
+      fail($sformatf("idle read took %0d cycles and gave %h", read_cycles, data));
+    end
+    host_read(2, 1, 1'b0, data);
+    if (read_cycles != 4 || data !== first_word + 32'd1) begin
+      fail($sformatf("idle read took %0d cycles and gave %0d", read_cycles, data));
     end
     repeat (4) @(negedge clk);
     if (cap_enable !== 8'd0 || armed !== 8'd0 || capturing !== 8'd0 || done !== 8'b0100_0101) begin
