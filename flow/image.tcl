@@ -1,0 +1,15 @@
+# Picture of a placed level
+
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# Hide the nets, which would cover the cells
+set options {}
+foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+  lappend options -display_option [list $control false]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)

@@ -1,0 +1,67 @@
+# Lane settings
+
+set design due_lane
+set macros {}
+set blocks {}
+
+# Floorplan
+# The core holds the final placed cells at 62%, estimated as the scan
+# netlist's cell area times 1.15 for the tree and repair, in the lane's
+# outline of about 45 x 182 um.
+set utilization 0.62
+set growth 1.15
+set aspect 4.04
+set core_margin 0.54
+set keepouts {}
+
+# Routing layers, as the lane's limits
+set min_routing_layer M2
+set max_routing_layer M6
+set clock_routing_layer M4
+
+# Pins, in order along each edge: west to east, south to north
+set pin_edges {
+  north M5 {
+    cfg_clear cfg_valid cfg_write cfg_addr cfg_wdata cfg_ack cfg_rdata
+    time_now sched_valid sched_first sched_data sched_ready
+    core_rst_n scan_mode scan_en core_clk lane_idle lane_active
+    desc_valid desc_addr desc_data desc_ready desc_done
+    verdict_valid verdict_class verdict_entry verdict_arrival
+    verdict_frame verdict_filter verdict_direction
+    cap_enable cap_valid cap_first cap_data
+  }
+  south M5 {
+    rx_axis_tdata rx_axis_tkeep rx_axis_tvalid rx_axis_tready rx_axis_tlast
+    rx_axis_tuser rx_rst_n rx_clk tx_clk tx_rst_n
+    tx_axis_tdata tx_axis_tkeep tx_axis_tvalid tx_axis_tready tx_axis_tlast
+  }
+  west M4 {scan_in}
+  east M4 {scan_out}
+}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 20
+
+# Power grid
+# M1 and M2 follow the rails, M5 straps run north to south, and M6 straps run
+# east to west and are the lane's supply pins for the top's M7 straps.
+set grid_pin_layer M6
+set grid_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set grid_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# Scan
+# Four chains enter at the west edge and leave at the east edge; chain 0 is
+# the southmost. Synchronizer stages never end a chain.
+set scan_chains 4
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set synchronizer_patterns {*.stage\[*\]$* *.sync\[*\]$*}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_column_width 4.0
+
+# Placement
+set place_density 0.70
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
