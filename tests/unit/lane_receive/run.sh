@@ -15,12 +15,17 @@ fi
 
 # Each test: name, bench list, top module, plusargs, seeds
 tests=(
-  "directed     receive tb_receive +test=directed     1 2 3"
-  "random       receive tb_receive +test=random       1 2 3 4 5 6 7 8"
-  "back_to_back receive tb_receive +test=back_to_back 1 2 3"
-  "capture      receive tb_receive +test=capture      1 2 3 4"
-  "inactive     receive tb_receive +test=inactive     1 2 3"
-  "capacity     receive tb_receive +test=capacity     1"
+  "fifo_traffic     rx_fifo      tb_rx_fifo      +test=traffic      1 2 3 4 5 6"
+  "fifo_rx_reset    rx_fifo      tb_rx_fifo      +test=rx_reset     1 2 3 4 5 6"
+  "fifo_core_reset  rx_fifo      tb_rx_fifo      +test=core_reset   1 2 3 4 5 6"
+  "fifo_both_resets rx_fifo      tb_rx_fifo      +test=both_resets  1 2 3 4 5 6"
+  "decompressor     decompressor tb_decompressor +test=random       1 2 3"
+  "directed         receive      tb_receive      +test=directed     1 2 3"
+  "random           receive      tb_receive      +test=random       1 2 3 4 5 6 7 8"
+  "back_to_back     receive      tb_receive      +test=back_to_back 1 2 3"
+  "capture          receive      tb_receive      +test=capture      1 2 3 4"
+  "inactive         receive      tb_receive      +test=inactive     1 2 3"
+  "capacity         receive      tb_receive      +test=capacity     1"
 )
 
 selected=("$@")
@@ -50,6 +55,7 @@ for entry in "${tests[@]}"; do
   if [[ ! " ${built[*]} " =~ " $list " ]]; then
     echo "building $list in Verilator"
     if ! verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+        --x-assign unique --x-initial unique \
         -F "$here/$list.f" --top-module "$top" -Mdir "$build/$list/obj" \
         > "$build/$list/build.log" 2>&1; then
       echo "FAIL $list build (see $build/$list/build.log)"
@@ -62,11 +68,12 @@ for entry in "${tests[@]}"; do
   for seed in $seeds; do
     log=$build/$list/${name}_verilator_$seed.log
     echo "running $name seed $seed in Verilator"
-    "$build/$list/obj/V$top" $plusargs +seed="$seed" > "$log" 2>&1
+    # Start from a random state
+    "$build/$list/obj/V$top" $plusargs +seed="$seed" +verilator+rand+reset+2 +verilator+seed+"$seed" > "$log" 2>&1
     report "$name verilator seed $seed" "$log" $?
   done
 
-  # The same in the four-state simulator
+  # The same in the four-state simulator, from unknown values
   if [[ -z ${FOUR_STATE_SIM:-} ]]; then
     echo "FAIL $name four-state: no simulator given in tools/simulators.sh"
     failures=$((failures + 1))

@@ -120,7 +120,7 @@ module tb_receive;
   longint cycle;
 
   initial begin
-    cycle = 0;
+    cycle    = 0;
     time_now = 32'hFFFF_FF00;
   end
 
@@ -271,12 +271,18 @@ module tb_receive;
     end
   endfunction
 
+  bit monitoring;
+
   always @(posedge core_clk) begin
-    if (dut.fifo_take0) word_read(dut.fifo_word0);
-    if (dut.fifo_take1) word_read(dut.fifo_word1);
-    if (dut.fifo_take1 && !dut.fifo_take0) error("second word taken without the first");
-    if (dut.fifo_take0 && !dut.fifo_ready0) error("word taken from an empty FIFO");
-    if (dut.fifo_take1 && !dut.fifo_ready1) error("second word taken from a FIFO of one word");
+    if (!monitoring) begin
+      // Nothing is checked during the power-up reset
+    end else begin
+      if (dut.fifo_take0) word_read(dut.fifo_word0);
+      if (dut.fifo_take1) word_read(dut.fifo_word1);
+      if (dut.fifo_take1 && !dut.fifo_take0) error("second word taken without the first");
+      if (dut.fifo_take0 && !dut.fifo_ready0) error("word taken from an empty FIFO");
+      if (dut.fifo_take1 && !dut.fifo_ready1) error("second word taken from a FIFO of one word");
+    end
   end
 
   // Read cycle and tick of the word that holds a byte
@@ -298,6 +304,8 @@ module tb_receive;
     expected_t item;
     longint read_cycle;
     longint read_tick;
+
+    if (monitoring) begin
 
     if (prb_credit && checking) begin
       if (prb_expect.size() == 0) begin
@@ -390,6 +398,7 @@ module tb_receive;
     if (other_frame) other_seen++;
     if (inactive_frame) inactive_seen++;
     if (rx_reset_frame) reset_seen++;
+    end
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -608,6 +617,7 @@ module tb_receive;
     #(100 * core_period);
     core_rst_n = 1'b1;
     rx_rst_n   = 1'b1;
+    monitoring = 1'b1;
     wait_core(20);
   endtask
 
@@ -637,6 +647,27 @@ module tb_receive;
     wait_core(1000);
     $display("FIGURE cycles_per_header_in_frame %0.2f", real'(cycle - first_cycle) / real'(headers_seen - headers_start));
   endtask
+
+  // Bench state, known even from a random start
+  initial begin
+    monitoring     = 1'b0;
+    section_open   = 1'b0;
+    read_frame     = 0;
+    read_word      = 0;
+    send_word      = 0;
+    frame_count    = 0;
+    errors         = 0;
+    other_expect   = 0;
+    inactive_expect = 0;
+    other_seen     = 0;
+    inactive_seen  = 0;
+    reset_seen     = 0;
+    headers_seen   = 0;
+    credits_seen   = 0;
+    frames_read    = 0;
+    frames_cut     = 0;
+    frames_counted = 0;
+  end
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
