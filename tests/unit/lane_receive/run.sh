@@ -25,6 +25,8 @@ tests=(
   "back_to_back     receive      tb_receive      +test=back_to_back 1 2 3"
   "capture          receive      tb_receive      +test=capture      1 2 3 4"
   "inactive         receive      tb_receive      +test=inactive     1 2 3"
+  "rx_reset         receive      tb_receive      +test=rx_reset     1 2 3 4"
+  "core_reset       receive      tb_receive      +test=core_reset   1 2 3 4"
   "capacity         receive      tb_receive      +test=capacity     1"
 )
 

@@ -229,9 +229,24 @@ module tb_receive;
   int           frames_read;
   bit           checking = 1;
 
+  function automatic logic [63:0] first_word_of(receive_frame frame);
+    logic [63:0] data = '0;
+    for (int b = 0; b < 8 && b < frame.data.size(); b++) data[8*b +: 8] = frame.data[b];
+    return data;
+  endfunction
+
   function automatic void word_read(logic [69:0] word);
     receive_frame frame;
     logic [63:0] data = '0;
+
+    // After a flush the next word read starts a later frame; frames cut or dropped are passed over
+    if (resync) begin
+      while (read_frame < started.size() && first_word_of(started[read_frame]) != word[63:0]) read_frame++;
+      read_word = 0;
+      resync    = 0;
+      checking  = 1;
+    end
+
     if (read_frame >= started.size()) begin
       error("a word is read that no frame started");
       return;
@@ -272,6 +287,20 @@ module tb_receive;
   endfunction
 
   bit monitoring;
+  bit resync;
+
+  // A flush ends the checks of the frames in flight until the next frame is read
+  always @(posedge core_clk) begin
+    if (monitoring && dut.fifo_flush && !resync) begin
+      resync   = 1;
+      checking = 0;
+      header_expect.delete();
+      prb_expect.delete();
+      capture_expect.delete();
+      capture_first_expect.delete();
+    end
+  end
+
 
   always @(posedge core_clk) begin
     if (!monitoring) begin
@@ -305,7 +334,10 @@ module tb_receive;
     longint read_cycle;
     longint read_tick;
 
-    if (monitoring) begin
+    // The match path is in reset with the parser and ignores its outputs then
+    if (core_rst) begin
+      section_open = 0;
+    end else if (monitoring) begin
 
     if (prb_credit && checking) begin
       if (prb_expect.size() == 0) begin
@@ -651,6 +683,7 @@ module tb_receive;
   // Bench state, known even from a random start
   initial begin
     monitoring     = 1'b0;
+    resync         = 1'b0;
     section_open   = 1'b0;
     read_frame     = 0;
     read_word      = 0;
@@ -715,6 +748,38 @@ module tb_receive;
         join
       end
       "capacity": capacity();
+      "rx_reset": begin
+        gap_percent = $urandom_range(0, 30);
+        fork
+          begin
+            for (int i = 0; i < 250; i++) send(good_frame($urandom_range(1, 3), $urandom_range(1, 6), $urandom_range(0, 1)));
+          end
+          begin
+            repeat (25) begin
+              #($urandom_range(20_000, 120_000));
+              rx_rst_n = 1'b0;
+              #((16 + ($urandom_range(0, 1) ? 0 : $urandom_range(1, 40))) * rx_period + $urandom_range(0, rx_period));
+              rx_rst_n = 1'b1;
+            end
+          end
+        join
+      end
+      "core_reset": begin
+        gap_percent = $urandom_range(0, 30);
+        fork
+          begin
+            for (int i = 0; i < 250; i++) send(good_frame($urandom_range(1, 3), $urandom_range(1, 6), $urandom_range(0, 1)));
+          end
+          begin
+            repeat (25) begin
+              #($urandom_range(20_000, 120_000));
+              core_rst_n = 1'b0;
+              #((64 + ($urandom_range(0, 1) ? 0 : $urandom_range(1, 100))) * core_period + $urandom_range(0, core_period));
+              core_rst_n = 1'b1;
+            end
+          end
+        join
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
@@ -725,10 +790,13 @@ module tb_receive;
     if (capture_expect.size() != 0) error($sformatf("%0d capture words missing", capture_expect.size()));
     if (other_seen != other_expect) error($sformatf("%0d other frames counted, %0d expected", other_seen, other_expect));
     if (inactive_seen != inactive_expect) error($sformatf("%0d inactive frames counted, %0d expected", inactive_seen, inactive_expect));
-    if (reset_seen != 0) error($sformatf("%0d reset frames counted without a reset", reset_seen));
-    if (frames_read != frame_count) error($sformatf("%0d frames read of %0d sent", frames_read, frame_count));
+    if (reset_seen != frames_counted) error($sformatf("%0d reset frames counted, %0d cut by the port reset", reset_seen, frames_counted));
+    if (frames_cut == 0 && frames_read != frame_count && test_name != "core_reset") begin
+      error($sformatf("%0d frames read of %0d sent", frames_read, frame_count));
+    end
 
-    $display("frames %0d, headers %0d, credits %0d, other %0d, inactive %0d", frames_read, headers_seen, credits_seen, other_seen, inactive_seen);
+    $display("frames %0d, headers %0d, credits %0d, other %0d, inactive %0d, cut %0d, counted %0d",
+             frames_read, headers_seen, credits_seen, other_seen, inactive_seen, frames_cut, reset_seen);
     if (errors == 0) $display("PASS receive %s", test_name);
     else $display("FAIL receive %s: %0d errors", test_name, errors);
     $finish;
