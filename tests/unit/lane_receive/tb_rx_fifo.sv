@@ -27,6 +27,8 @@ module tb_rx_fifo;
 
   logic [69:0] read_word0;
   logic [69:0] read_word1;
+  logic        read_last0;
+  logic        read_last1;
   logic        read_ready0;
   logic        read_ready1;
   logic        read_take0;
@@ -49,6 +51,8 @@ module tb_rx_fifo;
     .scan_mode      (scan_mode),
     .read_word0     (read_word0),
     .read_word1     (read_word1),
+    .read_last0     (read_last0),
+    .read_last1     (read_last1),
     .read_ready0    (read_ready0),
     .read_ready1    (read_ready1),
     .read_take0     (read_take0),
@@ -233,6 +237,8 @@ module tb_rx_fifo;
       check_word(read_word0);
     end
     if (read_take1) check_word(read_word1);
+    if (read_ready0 && read_last0 != read_word0[68]) error("last flag of word 0 differs from the word");
+    if (read_ready1 && read_last1 != read_word1[68]) error("last flag of word 1 differs from the word");
     if (read_empty != !read_ready0) error("empty flag disagrees with the ready flag");
     if (reset_frame && reader_on) resets_counted++;
   end
