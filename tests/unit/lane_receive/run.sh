@@ -19,6 +19,7 @@ tests=(
   "fifo_rx_reset    rx_fifo      tb_rx_fifo      +test=rx_reset     1 2 3 4 5 6"
   "fifo_core_reset  rx_fifo      tb_rx_fifo      +test=core_reset   1 2 3 4 5 6"
   "fifo_both_resets rx_fifo      tb_rx_fifo      +test=both_resets  1 2 3 4 5 6"
+  "fifo_scan_mode   rx_fifo      tb_rx_fifo      +test=scan_mode    1 2"
   "decompressor     decompressor tb_decompressor +test=random       1 2 3"
   "directed         receive      tb_receive      +test=directed     1 2 3"
   "random           receive      tb_receive      +test=random       1 2 3 4 5 6 7 8"

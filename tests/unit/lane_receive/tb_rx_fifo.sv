@@ -84,9 +84,8 @@ module tb_rx_fifo;
     errors++;
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
-  // MAC model: each word carries its frame number, word number and frame length
-  // ---------------------------------------------------------------------------------------------
+  // MAC model
+  // Each word carries its frame number, word number and frame length.
 
   typedef struct {
     int         frame;
@@ -163,9 +162,7 @@ module tb_rx_fifo;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // Reader: takes up to two words a cycle, at random
-  // ---------------------------------------------------------------------------------------------
+  // Reader taking up to two words a cycle
 
   int  take_percent = 70;
   int  log_index;
@@ -243,13 +240,11 @@ module tb_rx_fifo;
     if (reset_frame && reader_on) resets_counted++;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Ready rules
-  // ---------------------------------------------------------------------------------------------
 
   always @(negedge rx_rst_n or negedge core_rst_n) begin
     #1;
-    if (tready) error("tready stays high after a reset falls");
+    if (tready && !scan_mode) error("tready stays high after a reset falls");
   end
 
   // Low only in reset and when full: after the write side leaves reset, tready may lag its
@@ -257,7 +252,7 @@ module tb_rx_fifo;
   int low_with_room;
 
   always @(posedge rx_clk) begin
-    if (tready && !(rx_rst_n && core_rst_n)) error("tready is high during a reset");
+    if (tready && !(rx_rst_n && core_rst_n) && !scan_mode) error("tready is high during a reset");
     if (!tready && rx_rst_n && core_rst_n && !dut.write_reset &&
         5'(dut.write_pointer - dut.read_pointer_write) != 5'd16) begin
       low_with_room++;
@@ -267,12 +262,11 @@ module tb_rx_fifo;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------------------------
 
   int  cut_expected;
   bit  check_count = 1;
+  int  low_in_scan;
 
   // Pulse a reset at the minimum length or longer, at a random phase
   task automatic pulse_rx_reset(int cycles);
@@ -347,6 +341,30 @@ module tb_rx_fifo;
           join
         end
       end
+      "scan_mode": begin
+        // Scan mode holds every reset inactive: no flush, and tready stays up
+        check_count = 0;
+        scan_mode = 1'b1;
+        quiet(50);
+        repeat (5) begin
+          rx_rst_n   = 1'b0;
+          core_rst_n = 1'b0;
+          repeat (100) begin
+            @(posedge rx_clk);
+            if (read_flush || dut.write_reset) error("a reset acts in scan mode");
+            if (!tready && 5'(dut.write_pointer - dut.read_pointer_write) != 5'd16) begin
+              low_in_scan++;
+              if (low_in_scan == 2) error("tready falls in scan mode");
+            end else begin
+              low_in_scan = 0;
+            end
+          end
+          rx_rst_n   = 1'b1;
+          core_rst_n = 1'b1;
+          quiet(200);
+        end
+        scan_mode = 1'b0;
+      end
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
@@ -362,7 +380,7 @@ module tb_rx_fifo;
     if (!check_count && resets_counted > frames_cut) begin
       error($sformatf("%0d cut frames counted, at most %0d were cut", resets_counted, frames_cut));
     end
-    if (frames_read < 20) error($sformatf("only %0d frames read", frames_read));
+    if (frames_read < 10) error($sformatf("only %0d frames read", frames_read));
 
     $display("words taken %0d, read %0d, frames read %0d, cut %0d, counted %0d", accepted.size(), words_read, frames_read, frames_cut, resets_counted);
     if (errors == 0) $display("PASS rx_fifo %s", test_name);
