@@ -328,6 +328,12 @@ module tb_receive;
     longint read_cycle;
     longint read_tick;
 
+    // No control output is unknown once the power-up reset is over
+    if (monitoring && $isunknown({hdr_valid, prb_credit, section_end, cap_valid, rx_between_frames, rx_idle,
+                                  inactive_frame, other_frame, rx_reset_frame, tready, dut.fifo_take0, dut.fifo_take1})) begin
+      error("a control output is unknown");
+    end
+
     // The match path is in reset with the parser and ignores its outputs then
     if (core_rst) begin
       section_open = 0;

@@ -228,6 +228,9 @@ module tb_rx_fifo;
   endfunction
 
   always @(posedge core_clk) begin
+    if (reader_on && $isunknown({read_ready0, read_ready1, read_flush, read_empty, reset_frame, tready})) begin
+      error("a control output is unknown");
+    end
     if (read_flush) flushed = 1;
     if (read_take0) begin
       if (!read_ready0) error("word taken while the FIFO shows none");
