@@ -8,13 +8,17 @@
     "rtl/common/due_sram_256x64.sv",
     "rtl/common/due_sync.sv",
     "rtl/lane/due_lane.sv",
+    "rtl/lane/due_lane_capture.sv",
     "rtl/lane/due_lane_control.sv",
     "rtl/lane/due_lane_cplane.sv",
+    "rtl/lane/due_lane_decompressor.sv",
     "rtl/lane/due_lane_desc_port.sv",
     "rtl/lane/due_lane_entries.sv",
     "rtl/lane/due_lane_issue.sv",
     "rtl/lane/due_lane_match_group.sv",
     "rtl/lane/due_lane_matcher.sv",
+    "rtl/lane/due_lane_parser.sv",
+    "rtl/lane/due_lane_receive.sv",
     "rtl/lane/due_lane_registers.sv",
     "rtl/lane/due_lane_rx_fifo.sv",
     "rtl/lane/due_lane_tx_fifo.sv",
@@ -24,6 +28,7 @@
     "rtl/top/due_top_capture.sv",
     "rtl/top/due_top_clock_root.sv",
     "rtl/top/due_top_host.sv",
+    "rtl/top/due_top_lane_half.sv",
     "rtl/top/due_top_lane_port.sv",
     "rtl/top/due_top_registers.sv",
     "rtl/top/due_top_reset_control.sv",
