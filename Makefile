@@ -97,7 +97,7 @@ lane-check: $(LANE)/$(LANE_CHECK_STAGE).odb
 lane-check-case: $(LANE)/$(LANE_CHECK_STAGE).odb
 	@mkdir -p $(LANE)/cases
 	DEF=$(LANE)/$(LANE_CHECK_STAGE).def BAD_DEF=$(LANE)/cases/pin_on_west_edge.def \
-	  openroad -no_splash -exit tests/cases/lane_pin_on_west_edge.tcl $(call log_to,$(LANE)/cases/pin_on_west_edge.log)
+	  openroad -threads $(THREADS) -no_splash -exit tests/cases/lane_pin_on_west_edge.tcl $(call log_to,$(LANE)/cases/pin_on_west_edge.log)
 	@if LEVEL=lane DEF=$(LANE)/cases/pin_on_west_edge.def $(LAYOUT_CHECK) > $(LANE)/cases/check.log 2>&1; then \
 	  echo "lane-check-case: the check passed a lane with a misplaced pin" >&2; exit 1; fi
 	@grep -q "FAIL .*verdict_valid on west" $(LANE)/cases/check.log || \
