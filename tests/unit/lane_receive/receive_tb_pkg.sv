@@ -71,6 +71,7 @@ package receive_tb_pkg;
     int   truncate_to = -1;
     int   padding;
     bit   tuser;
+    bit   empty_last;
     receive_section sections[$];
 
     // Built frame
@@ -146,8 +147,9 @@ package receive_tb_pkg;
       return vlan ? 18 : 14;
     endfunction
 
+    // A frame may end with a beat that holds no byte
     function int words();
-      return (data.size() + 7) / 8;
+      return (data.size() + 7) / 8 + (empty_last ? 1 : 0);
     endfunction
 
     function int get16(int index);

@@ -587,6 +587,15 @@ module tb_receive;
     frame.tuser = 1;
     send(frame);
 
+    // A last beat that holds no byte, after a partial word and after a full one
+    frame = good_frame(2, 2, vlan);
+    frame.empty_last = 1;
+    send(frame);
+    frame = good_frame(1, 2, vlan);
+    frame.padding = 8 - ((frame.eth_end() + 12 + 6 + 56) % 8);
+    frame.empty_last = 1;
+    send(frame);
+
     // Runts
     for (int cut = 1; cut < 9; cut++) begin
       frame = good_frame(1, 1, vlan);
