@@ -100,6 +100,20 @@ module tb_top;
     end
   end
 
+  // Every region copy of the core reset follows the same tree, and asserts
+  // only while every lane gate is open, so the strip registers of a stopped
+  // lane take the reset
+  always @(posedge core_clk) begin
+    if (u_dut.core_reset_west !== u_dut.core_reset_centre || u_dut.core_reset_east !== u_dut.core_reset_centre) begin
+      fail("region copies of the core reset differ");
+    end
+    if (u_dut.core_reset_centre === 1'b1 && {u_dut.u_clock_root.lane_gate_enable7, u_dut.u_clock_root.lane_gate_enable6,
+        u_dut.u_clock_root.lane_gate_enable5, u_dut.u_clock_root.lane_gate_enable4, u_dut.u_clock_root.lane_gate_enable3,
+        u_dut.u_clock_root.lane_gate_enable2, u_dut.u_clock_root.lane_gate_enable1, u_dut.u_clock_root.lane_gate_enable0} !== 8'hFF) begin
+      fail("core reset copy asserted with a lane gate closed");
+    end
+  end
+
   // Drive the host side from the forwarded clock
   task automatic wait_cfg();
     @(posedge cfg_clk_out);

@@ -27,7 +27,7 @@ module tb_verdict;
   logic [63:0] sram_read_data;
   logic        request_valid = 1'b0;
   logic        request_descriptor = 1'b0;
-  logic [15:2] request_address = '0;
+  logic [9:2]  request_address = '0;
   logic        response_valid;
   logic [31:0] response_data;
   int          errors = 0;
@@ -111,7 +111,7 @@ module tb_verdict;
     @(negedge clk);
     request_valid = 1'b1;
     request_descriptor = is_descriptor;
-    request_address = byte_address[15:2];
+    request_address = byte_address[9:2];
     @(negedge clk);
     request_valid = 1'b0;
     while (!response_valid) begin
