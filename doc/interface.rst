@@ -247,8 +247,8 @@ clock gate is held open while any reset that reaches the lane is asserted and
 for 64 ``core_clk`` cycles after it is released, so a stopped lane takes
 every reset. In ``shift`` mode ``scan_mode`` holds every reset inactive.
 
-The minimum lengths cover the three-stage synchronizers, the two-stage reset
-tree and the crossing of each reset to the other side of each FIFO (three
+The minimum lengths cover the three-stage synchronizers, the reset tree of
+up to three stages and the crossing of each reset to the other side of each FIFO (three
 cycles of the slower clock). Resets may be asserted and released in any order
 and at any time, alone or together.
 
