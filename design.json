@@ -30,6 +30,7 @@
     "rtl/top/due_top_host.sv",
     "rtl/top/due_top_lane_half.sv",
     "rtl/top/due_top_lane_port.sv",
+    "rtl/top/due_top_lane_wake.sv",
     "rtl/top/due_top_registers.sv",
     "rtl/top/due_top_reset_control.sv",
     "rtl/top/due_top_schedule_reader.sv",

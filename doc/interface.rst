@@ -529,7 +529,9 @@ Lane states
 
 The top holds a lane's clock gate open while ``LANE_CLOCK_ENABLE`` bit k is
 set, while the lane is not idle, while a host access to the lane is pending,
-and while a reset or the configuration reset of the lane is in progress.
+for 64 cycles after the lane's MAC last offered a word, and while a reset or
+the configuration reset of the lane is in progress. A stopped lane therefore
+drains its receive FIFO and drops and counts the frames that arrive.
 A lane is idle when it is ``INACTIVE``, both FIFOs are empty and nothing is
 in its pipelines. ``rx{k}_axis_tready`` is low only in reset and when the
 receive FIFO is full.
