@@ -1,0 +1,481 @@
+// Match path unit tests
+
+// Every verdict class once
+task automatic test_classes();
+  logic [31:0] base;
+  int on_time;
+  int early;
+  int late;
+  int range_low;
+  int range_high;
+  int comp_bad;
+  int missing;
+  int twin_a;
+  int twin_b;
+
+  set_window(100, 200, 50);
+  base       = tick + 32'd2000;
+  on_time    = new_section(make_key(1, 1, 2, 3, 10), 10, 20, base, 8'd5, 4'd1, 1'b0);
+  early      = new_section(make_key(1, 1, 2, 3, 11), 10, 20, base + 400, 8'd5, 4'd1, 1'b1);
+  late       = new_section(make_key(1, 1, 2, 3, 12), 10, 20, base + 800, 8'd5, 4'd2, 1'b0);
+  range_low  = new_section(make_key(1, 1, 2, 4, 13), 10, 20, base + 1200, 8'd5, 4'd3, 1'b0);
+  range_high = new_section(make_key(1, 1, 2, 4, 14), 10, 20, base + 1600, 8'd5, 4'd4, 1'b0);
+  comp_bad   = new_section(make_key(1, 1, 2, 4, 15), 10, 20, base + 2000, 8'd5, 4'd5, 1'b0);
+  missing    = new_section(make_key(1, 1, 2, 5, 16), 10, 20, base + 2400, 8'd5, 4'd6, 1'b0);
+  twin_a     = new_section(make_key(2, 0, 0, 0, 5), 0, 100, base + 2800, 8'd5, 4'd7, 1'b0);
+  twin_b     = new_section(make_key(2, 0, 0, 0, 5), 0, 100, base + 2810, 8'd6, 4'd7, 1'b0);
+  for (int id = 0; id < section_count; id++) begin
+    allocate(id);
+  end
+
+  $display("sending ON_TIME, EARLY and LATE");
+  send_section(on_time, base + 150, 3);
+  send_section(early, base + 400 + 50, 2);
+  send_section(late, base + 800 + 230, 1);
+
+  $display("sending three mismatches");
+  wait_arrival(base + 1200 + 150);
+  stage_header(sections[range_low].key, 9, 5, 8'h91, 8'd5, 4'd3, 1'b0);
+  step();
+  send_prbs(2);
+  wait_arrival(base + 1600 + 150);
+  stage_header(sections[range_high].key, 15, 16, 8'h91, 8'd5, 4'd4, 1'b0);
+  step();
+  send_prbs(1);
+  wait_arrival(base + 2000 + 150);
+  stage_header(sections[comp_bad].key, 10, 20, 8'h51, 8'd5, 4'd5, 1'b0);
+  step();
+  send_prbs(0);
+
+  $display("sending unmatched, malformed and ambiguous headers");
+  wait_arrival(base + 2200);
+  stage_header(make_key(9, 1, 2, 3, 10), 10, 20, 8'h91, 8'd5, 4'd1, 1'b0);
+  step();
+  send_prbs(2);
+  req_header    = 1;
+  req_malformed = 1;
+  step();
+  wait_arrival(base + 2800 + 150);
+  stage_header(sections[twin_a].key, 0, 10, 8'h91, 8'd5, 4'd7, 1'b0);
+  step();
+  send_prbs(2);
+
+  drain(20000);
+  expect_predicted('{ON_TIME, EARLY, LATE, MISMATCH, MISMATCH, MISMATCH, UNMATCHED, MALFORMED, AMBIGUOUS});
+  for (int c = 0; c < 8; c++) begin
+    if (class_count[c] == 0) begin
+      fail($sformatf("no verdict of class %0d", c));
+    end
+  end
+  if (class_count[MISSING] != 4) begin
+    fail($sformatf("%0d missing verdicts, expected 4", class_count[MISSING]));
+  end
+  if (!sections[comp_bad].missing_seen || !sections[missing].missing_seen
+      || !sections[twin_a].missing_seen || !sections[twin_b].missing_seen) begin
+    fail("missing verdicts on the wrong sections");
+  end
+endtask
+
+// Arrivals at each window edge
+task automatic test_window_edges();
+  logic [31:0] base;
+  int offsets [6];
+  int id;
+
+  set_window(100, 200, 50);
+  offsets = '{99, 100, 200, 201, 250, 251};
+  base = tick + 32'd1000;
+  for (int i = 0; i < 6; i++) begin
+    id = new_section(make_key(3, 2, 1, i, 40 + i), 0, 50, base + 32'(600 * i), 8'd9, 4'd0, 1'b1);
+    allocate(id);
+  end
+  for (int i = 0; i < 6; i++) begin
+    $display("arrival at symbol tick + %0d", offsets[i]);
+    send_section(i, base + 32'(600 * i + offsets[i]), 1);
+  end
+  drain(20000);
+  expect_predicted('{EARLY, ON_TIME, ON_TIME, LATE, LATE, UNMATCHED});
+  if (!sections[5].missing_seen || class_count[MISSING] != 1) begin
+    fail("the section after the late grace is not missing");
+  end
+endtask
+
+// A long section whose PRBs arrive long after its window closes
+task automatic test_long_section();
+  int long_id;
+  int short_id;
+  int short_count;
+
+  set_window(0, 20, 10);
+  long_id = new_section(make_key(4, 0, 0, 0, 1), 0, 273, tick + 32'd100, 8'd1, 4'd0, 1'b0);
+  allocate(long_id);
+  wait_arrival(sections[long_id].symbol + 5);
+  stage_section_header(long_id);
+  step();
+  step();
+
+  // Keep the other entries turning over while the PRBs arrive
+  $display("sending 273 PRBs while short sections come and go");
+  short_count = 0;
+  for (int i = 0; i < 273; i++) begin
+    req_prb = 1;
+    req_end = (i == 272);
+    if (req_alloc < 0) begin
+      short_id = new_section(make_key(5, 0, 0, 0, short_count), 0, 1, tick + 32'd40, 8'd1, 4'd0, 1'b0);
+      short_count++;
+      req_alloc = short_id;
+    end
+    step();
+    step();
+  end
+  if ($signed(tick - sections[long_id].symbol) < 400) begin
+    fail("the PRBs did not outlast the window");
+  end
+  drain(20000);
+  expect_predicted('{ON_TIME});
+  if (sections[long_id].prbs != 273 || sections[long_id].missing_seen) begin
+    fail($sformatf("long section credited %0d PRBs", sections[long_id].prbs));
+  end
+  if (short_count < 2 * MATCH_ENTRIES) begin
+    fail($sformatf("only %0d short sections turned over", short_count));
+  end
+  $display("%0d short sections turned over beside the long one", short_count);
+endtask
+
+// Fill the table, then reuse entries as they retire
+task automatic test_table_full();
+  int id;
+  int extra;
+  int low_cycles;
+  logic [31:0] base;
+
+  set_window(0, 40, 20);
+  desc_ready_mode = 1;
+  for (int round = 0; round < 2; round++) begin
+    base = tick + 32'd400;
+    for (int i = 0; i < MATCH_ENTRIES; i++) begin
+      id = new_section(make_key(6, round, 0, 0, i), 0, 10, base + 32'(4 * i), 8'd2, 4'd0, 1'b0);
+      allocate(id);
+    end
+    step();
+    step();
+    if (table_free !== 1'b0 || table_empty !== 1'b0) begin
+      fail("table_free with every entry allocated");
+    end
+    if (valid_entries !== 6'(MATCH_ENTRIES)) begin
+      fail($sformatf("valid_entries %0d with a full table", valid_entries));
+    end
+    $display("round %0d: table full, one more section waits", round);
+    extra = new_section(make_key(6, round, 1, 0, 0), 0, 10, base + 32'd2000, 8'd2, 4'd0, 1'b0);
+    req_alloc = extra;
+    low_cycles = 0;
+
+    // Half of the sections see a header and a PRB
+    for (int i = 0; i < MATCH_ENTRIES; i += 2) begin
+      wait_arrival(base + 32'(4 * i + 10));
+      stage_section_header(id - MATCH_ENTRIES + 1 + i);
+      step();
+      req_prb = 1;
+      req_end = 1;
+      step();
+      if (req_alloc >= 0) begin
+        low_cycles++;
+      end
+    end
+    while (req_alloc >= 0) begin
+      step();
+      low_cycles++;
+    end
+    if (low_cycles == 0) begin
+      fail("the extra section did not wait for a free entry");
+    end
+    wait_matchable(extra);
+    send_section(extra, base + 32'd2000 + 32'd30, 1);
+  end
+  drain(20000);
+endtask
+
+// A header at the window end, judged in the cycle the entry would retire
+task automatic test_hit_retire();
+  logic [31:0] base;
+  int late;
+  int no_prb;
+  int after;
+  int index;
+
+  set_window(0, 30, 10);
+  base   = tick + 32'd500;
+  late   = new_section(make_key(7, 0, 0, 0, 1), 0, 10, base, 8'd3, 4'd0, 1'b0);
+  no_prb = new_section(make_key(7, 0, 0, 0, 2), 0, 10, base + 200, 8'd3, 4'd0, 1'b0);
+  after  = new_section(make_key(7, 0, 0, 0, 3), 0, 10, base + 400, 8'd3, 4'd0, 1'b0);
+  allocate(late);
+  allocate(no_prb);
+  allocate(after);
+  wait_matchable(after);
+
+  wait_arrival(base + 40);
+  stage_section_header(late);
+  step();
+  step();
+  step();
+  index = sections[late].index;
+  if (dut.u_entries.closed[index] !== 1'b1 || dut.hit[index] !== 1'b1 || dut.u_entries.live[index] !== 1'b1) begin
+    fail("the hit and the closing of the entry are not in one cycle");
+  end else begin
+    $display("entry %0d closes in the cycle of its hit and stays for the hit", index);
+  end
+  req_prb = 1;
+  step();
+  step();
+  req_prb = 1;
+  req_end = 1;
+  step();
+
+  wait_arrival(base + 200 + 40);
+  stage_header(sections[no_prb].key, 0, 10, 8'h51, 8'd3, 4'd0, 1'b0);
+  step();
+  send_prbs(0);
+
+  wait_arrival(base + 400 + 41);
+  stage_section_header(after);
+  step();
+  send_prbs(1);
+
+  drain(20000);
+  expect_predicted('{LATE, MISMATCH, UNMATCHED});
+  if (sections[late].prbs != 2 || sections[late].missing_seen) begin
+    fail("the late section lost its PRBs");
+  end
+  if (!sections[no_prb].missing_seen || !sections[after].missing_seen) begin
+    fail("missing verdicts not given");
+  end
+endtask
+
+// Two entries with one key
+task automatic test_ambiguous();
+  logic [31:0] base;
+  int first;
+  int second;
+  int closed;
+  int open;
+
+  set_window(100, 200, 50);
+  base   = tick + 32'd1000;
+  first  = new_section(make_key(8, 1, 1, 1, 1), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  second = new_section(make_key(8, 1, 1, 1, 1), 0, 10, base + 30, 8'd4, 4'd0, 1'b0);
+  closed = new_section(make_key(8, 2, 2, 2, 2), 0, 10, base + 1000, 8'd4, 4'd0, 1'b0);
+  open   = new_section(make_key(8, 2, 2, 2, 2), 0, 10, base + 1030, 8'd4, 4'd0, 1'b0);
+  allocate(first);
+  allocate(second);
+  allocate(closed);
+  allocate(open);
+
+  $display("one key on two open entries");
+  send_section(first, base + 150, 2);
+  $display("one key on a closed and an open entry");
+  send_section(closed, base + 1000 + 251, 1);
+  send_section(open, base + 1030 + 251, 1);
+
+  drain(20000);
+  expect_predicted('{AMBIGUOUS, LATE, UNMATCHED});
+  if (sections[open].prbs != 1 || !sections[first].missing_seen || !sections[second].missing_seen
+      || !sections[closed].missing_seen) begin
+    fail("PRBs credited to the wrong entries");
+  end
+endtask
+
+// Allocations while the descriptor port is not ready
+task automatic test_desc_stall();
+  logic [31:0] base;
+  int id [4];
+  int waited;
+
+  set_window(100, 200, 50);
+  base = tick + 32'd600;
+  for (int i = 0; i < 4; i++) begin
+    id[i] = new_section(make_key(9, 0, 0, i, i), 0, 10, base + 32'(100 * i), 8'd7, 4'd0, 1'b0);
+  end
+  desc_ready_mode = 3;
+  allocate(id[0]);
+  allocate(id[1]);
+  req_alloc = id[2];
+  for (int i = 0; i < 30; i++) begin
+    step();
+  end
+  if (req_alloc < 0 || table_free !== 1'b0) begin
+    fail("a third allocation was taken with two descriptors waiting");
+  end
+  $display("two descriptors wait, table_free is low");
+
+  // A header before the descriptor is written is unmatched
+  stage_section_header(id[0]);
+  step();
+  send_prbs(1);
+
+  desc_ready_mode = 0;
+  waited = 0;
+  while (req_alloc >= 0) begin
+    step();
+    waited++;
+  end
+  allocate(id[3]);
+  for (int i = 0; i < 4; i++) begin
+    send_section(id[i], base + 32'(100 * i + 150), 1);
+  end
+  drain(20000);
+  expect_predicted('{UNMATCHED, ON_TIME, ON_TIME, ON_TIME, ON_TIME});
+endtask
+
+// Windows across the wrap of the 32-bit tick count
+task automatic test_tick_wrap();
+  int id [5];
+  logic [31:0] symbol [5];
+  int offsets [5];
+
+  set_window(50, 150, 100);
+  symbol  = '{32'hFFFF_FF00, 32'hFFFF_FF38, 32'hFFFF_FFCE, 32'hFFFF_FF9C, 32'd100};
+  offsets = '{40, 220, 120, 251, 150};
+  for (int i = 0; i < 5; i++) begin
+    id[i] = new_section(make_key(10, 0, 0, i, i), 0, 10, symbol[i], 8'd8, 4'd0, 1'b0);
+    allocate(id[i]);
+  end
+  for (int i = 0; i < 5; i++) begin
+    $display("arrival at tick %0d, symbol tick %0d", $signed(symbol[i] + 32'(offsets[i])), $signed(symbol[i]));
+    send_section(id[i], symbol[i] + 32'(offsets[i]), 1);
+  end
+  drain(20000);
+  expect_predicted('{EARLY, LATE, ON_TIME, UNMATCHED, ON_TIME});
+endtask
+
+// Random traffic against the model
+task automatic test_random();
+  int cycles;
+  int id;
+  int target;
+  int prbs_left;
+  int gap;
+  int recent;
+  logic [31:0] offset;
+  bit in_section;
+
+  set_window(20 + $urandom % 40, 0, 0);
+  window_max = window_min + 22'(20 + $urandom % 80);
+  late_grace = 20'($urandom % 60);
+  $display("window %0d to %0d, grace %0d", window_min, window_max, late_grace);
+  if (!$value$plusargs("CYCLES=%d", cycles)) begin
+    cycles = 20000;
+  end
+  in_section = 0;
+  prbs_left = 0;
+  gap = 0;
+  for (int c = 0; c < cycles; c++) begin
+    if (c % 5000 == 0) begin
+      desc_ready_mode = $urandom % 3;
+    end
+
+    // New sections
+    if (req_alloc < 0 && section_count < MAX_SECTIONS - 1 && ($urandom % 8) == 0) begin
+      id = new_section(make_key($urandom % 4, 0, 0, $urandom % 4, $urandom % 4),
+                       $urandom % 20, 1 + $urandom % 30, tick + 32'(20 + $urandom % 300),
+                       8'($urandom), 4'($urandom), 1'($urandom));
+      req_alloc = id;
+    end
+
+    // Receive stream
+    if (in_section) begin
+      if (gap > 0) begin
+        gap--;
+      end else if (($urandom % 40) == 0) begin
+        req_header    = 1;
+        req_malformed = 1;
+        req_end       = 1;
+        in_section    = 0;
+      end else if (prbs_left > 0) begin
+        req_prb = 1;
+        prbs_left--;
+        gap = 1 + $urandom % 2;
+        if (prbs_left == 0) begin
+          req_end = ($urandom % 2) == 0;
+          in_section = !req_end;
+        end
+      end else begin
+        req_end = 1;
+        in_section = 0;
+      end
+    end
+    if (!in_section && !req_header && ($urandom % 6) == 0) begin
+      if (($urandom % 30) == 0) begin
+        req_header    = 1;
+        req_malformed = 1;
+      end else begin
+        recent = section_count > 40 ? section_count - 40 : 0;
+        target = (section_count > 0 && ($urandom % 5) != 0) ? recent + $urandom % (section_count - recent) : -1;
+
+        // Mostly aim at a section whose window is near
+        if (target >= 0 && ($urandom % 3) != 0) begin
+          for (int other = recent; other < section_count; other++) begin
+            offset = tick - sections[other].symbol;
+            if ($signed(offset) >= $signed(32'(window_min) - 32'd10)
+                && $signed(offset) <= $signed(32'(window_end() + 3))) begin
+              target = other;
+              if (($urandom % 3) == 0) begin
+                break;
+              end
+            end
+          end
+        end
+        if (target >= 0) begin
+          stage_section_header(target);
+          if (($urandom % 6) == 0) begin
+            req_start_prb = $urandom % 40;
+          end
+          if (($urandom % 6) == 0) begin
+            req_num_prb = 1 + $urandom % 40;
+          end
+          if (($urandom % 12) == 0) begin
+            req_comp = 8'h51;
+          end
+        end else begin
+          stage_header(make_key($urandom % 4, 0, 0, $urandom % 4, $urandom % 4), $urandom % 20,
+                       1 + $urandom % 10, 8'h91, 8'($urandom), 4'($urandom), 1'($urandom));
+        end
+        in_section = 1;
+        prbs_left = (req_comp == 8'h91) ? 1 + $urandom % 4 : 0;
+        gap = $urandom % 3;
+      end
+    end
+    step();
+  end
+  while (in_section) begin
+    if (gap > 0) begin
+      gap--;
+    end else if (prbs_left > 0) begin
+      req_prb = 1;
+      prbs_left--;
+      gap = 1;
+      req_end = (prbs_left == 0);
+      in_section = (prbs_left != 0);
+    end else begin
+      req_end = 1;
+      in_section = 0;
+    end
+    step();
+  end
+  drain(200000);
+  $display("%0d sections, %0d headers", section_count, predicted.size());
+endtask
+
+task automatic run_test();
+  case (test_name)
+    "classes":      test_classes();
+    "window_edges": test_window_edges();
+    "long_section": test_long_section();
+    "table_full":   test_table_full();
+    "hit_retire":   test_hit_retire();
+    "ambiguous":    test_ambiguous();
+    "desc_stall":   test_desc_stall();
+    "tick_wrap":    test_tick_wrap();
+    "random":       test_random();
+    default:        fail({"unknown test ", test_name});
+  endcase
+endtask
