@@ -222,9 +222,9 @@ module tb_lane_match;
     return id;
   endfunction
 
-  // An open section: descriptor done, not past its window end at this arrival
+  // An open section: descriptor done a cycle ago, not past its window end at this arrival
   function automatic bit open_at(input int id, input logic [31:0] arrival);
-    if (sections[id].done_cycle < 0 || sections[id].done_cycle > cycle) begin
+    if (sections[id].done_cycle < 0 || sections[id].done_cycle >= cycle) begin
       return 0;
     end
     if (sections[id].record_seen) begin

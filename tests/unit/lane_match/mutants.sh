@@ -1,0 +1,83 @@
+#!/bin/bash
+# Faults put into copies of the match path RTL; each must make a unit test fail.
+
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=$root/build/unit/lane_match/mutants
+survivors=0
+
+# Build one faulty copy and run the tests that should catch it
+mutant() {
+  local name=$1 file=$2 expression=$3
+  shift 3
+  local folder=$build/$name
+  rm -rf "$folder"
+  mkdir -p "$folder/rtl/lane" "$folder/tests"
+  cp "$root"/rtl/lane/due_lane_*.sv "$folder/rtl/lane/"
+  cp "$here"/tb_lane_match.sv "$here"/tests_lane_match.svh "$folder/tests/"
+  sed "s#../../../rtl#../rtl#" "$here/files.f" > "$folder/tests/files.f"
+  sed -i "$expression" "$folder/rtl/lane/$file"
+  if cmp -s "$folder/rtl/lane/$file" "$root/rtl/lane/$file"; then
+    echo "ERROR $name: the fault was not applied"
+    survivors=$((survivors + 1))
+    return
+  fi
+  if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH \
+       -F "$folder/tests/files.f" --top-module tb_lane_match --Mdir "$folder/obj" -o tb \
+       > "$folder/build.log" 2>&1; then
+    echo "ERROR $name: build failed"
+    survivors=$((survivors + 1))
+    return
+  fi
+  local caught=""
+  for test in "$@"; do
+    if ! timeout 600 "$folder/obj/tb" +TEST=$test > "$folder/$test.log" 2>&1 \
+       || ! grep -q "^PASS" "$folder/$test.log"; then
+      caught="$caught $test"
+    fi
+  done
+  if [ -n "$caught" ]; then
+    echo "KILLED $name by$caught"
+  else
+    echo "SURVIVED $name"
+    survivors=$((survivors + 1))
+  fi
+}
+
+mutant close_late due_lane_entries.sv \
+  "s/close_limit   <= time_previous - /close_limit   <= time_previous - 24'd1 - /" \
+  window_edges hit_retire tick_wrap
+mutant close_early due_lane_entries.sv \
+  "s/close_limit   <= time_previous - /close_limit   <= time_previous + 24'd1 - /" \
+  window_edges hit_retire tick_wrap
+mutant no_near_check due_lane_entries.sv \
+  "s/closed\[i\] <= closed\[i\] | (near\[i\] \& limit_equal\[i\]);/closed[i] <= closed[i];/" \
+  window_edges hit_retire random
+mutant retire_during_hit due_lane_entries.sv \
+  "s/assign in_flight     = hit | /assign in_flight     = /" \
+  hit_retire random
+mutant retire_during_section due_lane_entries.sv \
+  "s/ | owner_select;/;/" \
+  long_section random
+mutant prb_credit_early due_lane_matcher.sv \
+  "s/(credit_delay\[3\])/(credit_delay[2])/" \
+  classes random
+mutant record_before_missing due_lane_entries.sv \
+  "s/assign record_valid   = retire_busy \& (missing_sent | ~missing_needed);/assign record_valid   = retire_busy;/" \
+  classes random
+mutant on_time_edge due_lane_window.sv \
+  "s/assign within_max    = \$signed(offset) <=/assign within_max    = \$signed(offset) </" \
+  window_edges
+mutant no_descriptor_buffer due_lane_desc_port.sv \
+  "s/assign alloc_blocked = held_valid;/assign alloc_blocked = 1'b0;/" \
+  desc_stall
+mutant matchable_before_done due_lane_entries.sv \
+  "s/assign matchable = live \& ~closed;/assign matchable = valid \& ~closed;/" \
+  desc_stall random
+mutant no_multiple_hit due_lane_matcher.sv \
+  "s/assign hit_multiple = |(hit \& (hit - 1'b1));/assign hit_multiple = 1'b0;/" \
+  classes ambiguous
+
+echo "$survivors mutants survived or failed to build"
+[ "$survivors" -eq 0 ]
