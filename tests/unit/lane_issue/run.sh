@@ -20,6 +20,7 @@ tests=(
   "issue     tb_issue     1 2 3 4"
   "registers tb_registers 1 2 3 4"
   "control   tb_control   1 2"
+  "lane      tb_lane      1"
 )
 
 selected=("$@")

@@ -133,4 +133,12 @@ module tb_control;
     $finish;
   end
 
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    $display("FAIL tb_control: time-out");
+    $error("tb_control timed out");
+    $finish;
+  end
+
 endmodule

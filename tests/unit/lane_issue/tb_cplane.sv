@@ -286,4 +286,12 @@ module tb_cplane;
     $finish;
   end
 
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    $display("FAIL tb_cplane: time-out");
+    $error("tb_cplane timed out");
+    $finish;
+  end
+
 endmodule

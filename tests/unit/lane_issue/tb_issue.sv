@@ -371,4 +371,12 @@ module tb_issue;
     $finish;
   end
 
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    $display("FAIL tb_issue: time-out");
+    $error("tb_issue timed out");
+    $finish;
+  end
+
 endmodule

@@ -157,9 +157,10 @@ module tb_registers;
   // Pulse random counter events and count them
   bit pulsing;
   bit pulsing_all;
+  bit pulsing_once;
 
   always @(posedge clk) begin
-    if (pulsing_all) begin
+    if (pulsing_all || pulsing_once) begin
       events <= 8'hFF;
     end else if (pulsing) begin
       events <= 8'($urandom) & 8'($urandom);
@@ -186,6 +187,7 @@ module tb_registers;
     errors        = 0;
     pulsing       = 1'b0;
     pulsing_all   = 1'b0;
+    pulsing_once  = 1'b0;
     cfg_valid     = 1'b0;
     cfg_write     = 1'b0;
     cfg_addr      = '0;
@@ -248,6 +250,24 @@ module tb_registers;
     repeat (4) @(posedge clk);
     check_all_reads("after the carry");
 
+    // Step each counter through a full low byte one event at a time
+    $display("tb_registers: single events across a byte boundary");
+    for (int step = 0; step < 260; step++) begin
+      logic [31:0] answer;
+      @(negedge clk);
+      pulsing_once = 1'b1;
+      @(negedge clk);
+      pulsing_once = 1'b0;
+      repeat (3) @(negedge clk);
+      for (int i = 0; i < 8; i++) begin
+        access(1'b0, 16 + i, 32'd0, answer);
+        if (answer !== counts[i]) begin
+          $display("ERROR: counter %0d reads %08h, expected %08h", i, answer, counts[i]);
+          errors++;
+        end
+      end
+    end
+
     repeat (2) @(negedge clk);
     if (ack_due.size() != 0) begin
       $display("ERROR: %0d answers missing", ack_due.size());
@@ -259,6 +279,14 @@ module tb_registers;
       $display("FAIL tb_registers seed %0d: %0d errors", seed, errors);
       $error("tb_registers failed");
     end
+    $finish;
+  end
+
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    $display("FAIL tb_registers: time-out");
+    $error("tb_registers timed out");
     $finish;
   end
 

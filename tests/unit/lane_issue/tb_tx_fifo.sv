@@ -25,7 +25,7 @@ module tb_tx_fifo;
     end
     void'($urandom(seed));
     if (!$value$plusargs("mode=%d", mode)) begin
-      mode = $urandom_range(3);
+      mode = seed % 4;
     end
     verbose         = $test$plusargs("verbose");
     core_half       = 407;
@@ -93,7 +93,16 @@ module tb_tx_fifo;
   int unsigned written;
   int          length_of [int unsigned];
 
-  assign write_valid = writing;
+  // Pause inside messages too, some messages slower than the MAC, so that
+  // nothing rests on back-to-back words
+  bit pause;
+  int pause_percent;
+
+  always @(posedge core_clk) begin
+    pause <= ($urandom_range(99) < pause_percent);
+  end
+
+  assign write_valid = writing && !pause;
   assign write_last  = writing && (word_index == length - 1);
   assign write_data  = {next_id, 8'(length), 16'h0, 8'(word_index)};
   assign write_keep  = !write_last ? 8'hFF : (length == 5 ? 8'h3F : 8'h03);
@@ -105,7 +114,7 @@ module tb_tx_fifo;
       if (writing) begin
         next_id <= next_id + 1;
       end
-    end else if (writing) begin
+    end else if (write_valid) begin
       if (write_ready) begin
         if (write_last) begin
           length_of[next_id] = length;
@@ -117,7 +126,8 @@ module tb_tx_fifo;
           word_index <= word_index + 1;
         end
       end
-    end else if (writer_enable && $urandom_range(99) < 60) begin
+    end else if (!writing && writer_enable && $urandom_range(99) < 60) begin
+      pause_percent <= $urandom_range(3) == 0 ? 95 : 25;
       writing <= 1'b1;
       length  <= $urandom_range(5, 6);
     end
@@ -142,8 +152,10 @@ module tb_tx_fifo;
   bit          held_valid;
   logic [63:0] held_data;
 
+  bit mac_stall;
+
   always @(posedge tx_clk) begin
-    tx_axis_tready <= ($urandom_range(99) < ready_percent);
+    tx_axis_tready <= !mac_stall && ($urandom_range(99) < ready_percent);
   end
 
   always @(negedge tx_rst_n) begin
@@ -159,6 +171,10 @@ module tb_tx_fifo;
     if (tx_rst_n) begin
       if (held_valid && (!tx_axis_tvalid || tx_axis_tdata != held_data)) begin
         $display("ERROR: offered word withdrawn or changed at %0t", $time);
+        errors++;
+      end
+      if (in_message && !tx_axis_tvalid) begin
+        $display("ERROR: gap inside message %0d at %0t", current_id, $time);
         errors++;
       end
       held_valid = tx_axis_tvalid && !tx_axis_tready;
@@ -221,10 +237,13 @@ module tb_tx_fifo;
     repeat ($urandom_range(0, 50)) @(posedge core_clk);
     #($urandom_range(1, 2 * core_half - 1));
     core_rst_n = 1'b0;
+    mac_stall  = $urandom_range(1);
     if (verbose) $display("tb_tx_fifo: core reset at %0t", $time);
     #(2 * core_half * ($urandom_range(0, 3) == 0 ? 64 : $urandom_range(64, 300)));
     core_rst_n = 1'b1;
     if (verbose) $display("tb_tx_fifo: core reset released at %0t", $time);
+    repeat ($urandom_range(0, 300)) @(posedge core_clk);
+    mac_stall = 1'b0;
   endtask
 
   task automatic pulse_tx_reset();
@@ -247,6 +266,8 @@ module tb_tx_fifo;
     in_message    = 1'b0;
     held_valid    = 1'b0;
     writer_enable = 1'b0;
+    pause_percent = 25;
+    mac_stall     = 1'b0;
     #1;
     #(2 * tx_half * 20 + 2 * core_half * 70);
     core_rst_n = 1'b1;
@@ -311,5 +332,13 @@ module tb_tx_fifo;
   task automatic tx_axis_tready_force();
     ready_percent = 100;
   endtask
+
+  // Stop a run that hangs
+  initial begin
+    #1ms;
+    $display("FAIL tb_tx_fifo: time-out");
+    $error("tb_tx_fifo timed out");
+    $finish;
+  end
 
 endmodule
