@@ -54,6 +54,12 @@ mutant close_early due_lane_entries.sv \
 mutant no_near_check due_lane_entries.sv \
   "s/closed\[i\] <= closed\[i\] | (near\[i\] \& limit_equal\[i\]);/closed[i] <= closed[i];/" \
   window_edges hit_retire random
+mutant no_fresh_check due_lane_entries.sv \
+  "s/assign sweep_pick = fresh_valid ? fresh_index : sweep_read;/assign sweep_pick = sweep_read;/" \
+  late_alloc random
+mutant stale_closed due_lane_entries.sv \
+  "0,/closed\[i\] <= 1'b0;/s//closed[i] <= closed[i];/" \
+  classes random
 mutant retire_during_hit due_lane_entries.sv \
   "s/assign in_flight     = hit | /assign in_flight     = /" \
   hit_retire random
@@ -66,8 +72,8 @@ mutant prb_credit_early due_lane_matcher.sv \
 mutant record_before_missing due_lane_entries.sv \
   "s/assign record_valid   = retire_busy \& (missing_sent | ~missing_needed);/assign record_valid   = retire_busy;/" \
   classes random
-mutant on_time_edge due_lane_window.sv \
-  "s/assign within_max    = \$signed(offset) <=/assign within_max    = \$signed(offset) </" \
+mutant on_time_edge due_lane_matcher.sv \
+  "s/{2'b00, window_max_q} - 24'd1;/{2'b00, window_max_q};/" \
   window_edges
 mutant no_descriptor_buffer due_lane_desc_port.sv \
   "s/assign alloc_blocked = held_valid;/assign alloc_blocked = 1'b0;/" \

@@ -378,6 +378,12 @@ task automatic test_random();
       id = new_section(make_key($urandom % 4, 0, 0, $urandom % 4, $urandom % 4),
                        $urandom % 20, 1 + $urandom % 30, tick + 32'(20 + $urandom % 300),
                        8'($urandom), 4'($urandom), 1'($urandom));
+
+      // Some sections arrive with their window already closing
+      if (($urandom % 8) == 0) begin
+        sections[id].symbol = tick - 32'(window_end()) + 32'($urandom % 12) - 32'd6;
+        sections[id].descriptor[31:0] = sections[id].symbol;
+      end
       req_alloc = id;
     end
 
@@ -465,6 +471,32 @@ task automatic test_random();
   $display("%0d sections, %0d headers", section_count, predicted.size());
 endtask
 
+// Sections allocated at the end of their window, judged as soon as they are matchable
+task automatic test_late_alloc();
+  int id;
+  int late_count;
+  int unmatched_count;
+
+  set_window(0, 10, 5);
+  for (int k = 0; k < 12; k++) begin
+    id = new_section(make_key(11, 0, 0, 0, k), 0, 10, tick - 32'd20 + 32'(k), 8'd1, 4'd0, 1'b0);
+    allocate(id);
+    wait_matchable(id);
+    $display("section %0d: arrival %0d ticks after its symbol tick", k, $signed(tick - sections[id].symbol));
+    send_section(id, tick, 1);
+  end
+  drain(20000);
+  late_count = 0;
+  unmatched_count = 0;
+  foreach (predicted[i]) begin
+    late_count += (predicted[i] == LATE);
+    unmatched_count += (predicted[i] == UNMATCHED);
+  end
+  if (late_count == 0 || unmatched_count == 0 || late_count + unmatched_count != 12) begin
+    fail($sformatf("%0d late and %0d unmatched, both expected", late_count, unmatched_count));
+  end
+endtask
+
 task automatic run_test();
   case (test_name)
     "classes":      test_classes();
@@ -475,6 +507,7 @@ task automatic run_test();
     "ambiguous":    test_ambiguous();
     "desc_stall":   test_desc_stall();
     "tick_wrap":    test_tick_wrap();
+    "late_alloc":   test_late_alloc();
     "random":       test_random();
     default:        fail({"unknown test ", test_name});
   endcase
