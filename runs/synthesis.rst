@@ -87,3 +87,35 @@ Not checked here
 Equivalence of these netlists with the RTL was proved only for the lane at
 32 entries (``EQUIVALENT``, with ``scan_en`` held at 0 and the scan outputs
 taken off). The top's netlist was not proved.
+
+Size set to 16 entries
+----------------------
+
+``MATCH_ENTRIES`` is now 16, the allowed size nearest the plan. The lane was
+synthesized again at 16 entries with the match, issue and receive units as
+committed at 4c9ae75 (``tools/synth.tcl`` at the functional constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MATCH_ENTRIES``
+     - Cells
+     - Registers
+     - Area (um2)
+     - Estimated slack (ps)
+   * - 32, before (first synthesis)
+     - 44,598
+     - 11,274
+     - 6,493.8
+     - -84
+   * - 16, after
+     - 35,410
+     - 9,004
+     - 5,148.3
+     - -36
+
+The lane stays 36% over the plan's 26,000 instances at the smallest allowed
+size. The excess lies outside the match table, in the receive FIFO and
+parser, the transmit FIFO, the issue queue and the registers, which the
+function needs at their specified sizes, so the function was neither padded
+nor cut to reach the plan.
