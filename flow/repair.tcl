@@ -10,6 +10,14 @@ source $platform/setRC.tcl
 # alone and the tree is built here.
 source flow/scan_enable_tree.tcl
 
+# Buffer every port that switches
+# The clock ports get the root buffers of their trees instead. buffer_ports
+# leaves out scan_mode, which case analysis holds in both modes, so its buffer
+# is put in by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -buffer_cell $port_buffer -net $scan_mode_port \
+  -buffer_name ${scan_mode_port}_buffer -net_name ${scan_mode_port}_buffered
+
 # Mend slews, loads and fanouts, then legalize
 estimate_parasitics -placement
 repair_design

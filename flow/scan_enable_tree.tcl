@@ -54,9 +54,11 @@ foreach iterm [tree_loads $root 0] {
 }
 puts "scan: scan_en has [llength $loads] loads"
 
-# Buffer each cluster from its centre, level by level up to the port
+# Buffer each cluster from its centre, level by level up to a single buffer
+# The port then drives one buffer, in place of a wire the length of the lane.
 set level 0
-while {[llength $loads] > $scan_enable_fanout} {
+set tree [list $root]
+while {[llength $loads] > 1} {
   set next {}
   set index 0
   foreach cluster [clusters $loads $scan_enable_fanout] {
@@ -74,11 +76,19 @@ while {[llength $loads] > $scan_enable_fanout} {
     [$buffer findITerm A] connect $root
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend tree $buffer $net
     lappend next [list [$buffer findITerm A] $x $y]
     incr index
   }
   puts "scan: scan_en tree level $level has $index buffers"
   set loads $next
   incr level
+}
+
+# Keep the tree as it is built
+# Timing repair in two modes buffers the enable's nets again, with no regard to
+# place, and can join scan flops to the port's net.
+foreach object $tree {
+  $object setDoNotTouch 1
 }
 global_connect

@@ -55,6 +55,7 @@ set grid_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # the southmost. Synchronizer stages never end a chain.
 set scan_chains 4
 set scan_enable_port scan_en
+set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
 set synchronizer_patterns {*.stage\[*\]$* *.sync\[*\]$*}
@@ -64,4 +65,5 @@ set scan_column_width 4.0
 # Placement
 set place_density 0.70
 set scan_enable_buffer BUFx4_ASAP7_75t_R
+set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 32
