@@ -21,18 +21,31 @@ foreach block $blocks {
   read_lef [lindex $block 1]
 }
 
-# Read the corner's Liberty
+# Read the Liberty of each corner
+# A stage that sets corners before it sources this file times them together.
+if {![info exists corners]} {
+  set corners [list $corner]
+}
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+foreach each $corners {
+  if {[llength $corners] > 1} {
+    set corner_option [list -corner $each]
   }
-}
-foreach macro $macros {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach block $blocks {
-  read_liberty [lindex $block 2]_$corner.lib
+  foreach vt {RVT LVT SLVT} {
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_${group}_${vt}_${each}_nldm_$release
+    }
+  }
+  foreach macro $macros {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  foreach block $blocks {
+    read_liberty {*}$corner_option [lindex $block 2]_$each.lib
+  }
 }
 
 # Bar the kit's smallest cells and the flops without a scan twin
@@ -56,7 +69,7 @@ proc fail_if {condition message} {
 }
 
 # Read constraints, failing on any name that matches nothing
-proc read_constraints {file} {
+proc read_constraints {file {mode {}}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   set ::constraint_misses {}
   foreach query $queries {
@@ -69,7 +82,8 @@ proc read_constraints {file} {
       return $found
     }]
   }
-  set failed [catch {read_sdc $file} message]
+  set mode_option [expr {$mode eq {} ? {} : [list -mode $mode]}]
+  set failed [catch {read_sdc {*}$mode_option $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::checked_$query ::$query
@@ -79,4 +93,18 @@ proc read_constraints {file} {
     puts "check: $file names nothing with: $miss"
   }
   fail_if {[llength $::constraint_misses]} "$file has [llength $::constraint_misses] names that match nothing"
+}
+
+# Read the functional and shift constraints as two modes
+# The shift mode gets a scene at each corner before its file is read, so that
+# its port budgets find the tree's arrivals there.
+proc read_modes {} {
+  global design corners
+  read_constraints constraints/$design.func.sdc func
+  set_mode shift
+  foreach each $corners {
+    define_scene shift_$each -mode shift -liberty [lmap library [get_libs *_${each}_*] {get_name $library}]
+  }
+  read_constraints constraints/$design.shift.sdc shift
+  set_mode func
 }

@@ -67,3 +67,19 @@ set place_density 0.70
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_fanout 32
+
+# Clock tree
+# LVT buffers keep the core_clk insertion near 200 ps at SS, so that the
+# registers sit at 450 to 500 ps behind the planned 250 ps at the lane's pin.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+
+# Timing repair
+set setup_margin 0
+set hold_margin 20
+
