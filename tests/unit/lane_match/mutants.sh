@@ -75,12 +75,15 @@ mutant record_before_missing due_lane_entries.sv \
 mutant on_time_edge due_lane_matcher.sv \
   "s/{2'b00, window_max_q} - 24'd1;/{2'b00, window_max_q};/" \
   window_edges
-mutant no_descriptor_buffer due_lane_desc_port.sv \
-  "s/assign alloc_blocked = held_valid;/assign alloc_blocked = 1'b0;/" \
+mutant no_descriptor_buffer due_lane_entries.sv \
+  "s/ \& ~alloc_blocked_next;/;/" \
   desc_stall
 mutant matchable_before_done due_lane_entries.sv \
   "s/assign matchable = live \& ~closed;/assign matchable = valid \& ~closed;/" \
   desc_stall random
+mutant valid_count_missed due_lane_entries.sv \
+  "s/ - 6'(record_done);/;/" \
+  table_full
 mutant no_multiple_hit due_lane_matcher.sv \
   "s/assign hit_multiple = |(hit \& (hit - 1'b1));/assign hit_multiple = 1'b0;/" \
   classes ambiguous
