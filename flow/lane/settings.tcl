@@ -83,3 +83,16 @@ set clock_max_skew 30
 set setup_margin 0
 set hold_margin 20
 
+# Routing
+# A quarter of each layer's tracks is kept back from global routing, for the
+# detailed router's vias and pin access.
+set routing_adjustment 0.25
+
+# Fill
+# Each threshold has its own fill, to match the implant of the cells beside it.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}

@@ -1,0 +1,71 @@
+# Final database, parasitics and timing
+
+set corners {SS FF}
+source flow/setup.tcl
+source flow/reports.tcl
+read_db $build/7_route.odb
+set reports $build/reports
+set final $build/final
+file mkdir $final
+
+# Check the cells and the grid once more
+check_placement -verbose
+set cells_legal 1
+source flow/checks.tcl
+report_design_area
+
+# Check that each port meets buffers alone
+set block [ord::get_db_block]
+set bare {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend bare "[$bterm getName] at [[$iterm getInst] getName]"
+    }
+  }
+}
+foreach port [lrange $bare 0 9] {
+  puts "check: port $port, which is no buffer"
+}
+fail_if {[llength $bare]} "[llength $bare] port connections meet logic with no buffer between"
+puts "check: every port meets buffers alone"
+
+# Save the routed lane
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $final/$design.odb
+write_def $final/$design.def
+write_verilog $final/$design.v
+
+# Extract the wires once for every corner
+# The kit's extraction rules hold a single process corner, so each corner's
+# file carries the same parasitics under its own name.
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef $final/${design}_$corner.spef
+}
+
+# Time both modes on the extracted wires
+# The wires are read ahead of the constraints, as sign-off reads them, so that
+# the port budgets start from the routed trees; the shift scenes, which the
+# constraints make, take them once more.
+read_spef $final/${design}_SS.spef
+set ::clock_tree_built 1
+read_modes
+read_spef $final/${design}_SS.spef
+
+# Report the routed trees and timing
+report_clock_trees $reports/final_clocks.rpt
+report_timing_summary $reports/final_summary.rpt
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.rpt
+report_checks -path_delay min -scenes {SS FF shift_SS shift_FF} -group_path_count 20 -digits 1 > $reports/final_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_limits.rpt
+
+# Check the pins against their slew, load and fanout limits
+set over [regexp -all -line {\(VIOLATED\)$} [read [open $reports/final_limits.rpt]]]
+puts "check: $over pins over their slew, load or fanout limits"
+fail_if {$over > 0} "$over pins over their limits, listed in $reports/final_limits.rpt"
+puts "stage: $design saved in $final"
