@@ -1,7 +1,8 @@
-# Timing view of a placed level at one corner
+# Timing view of a routed level at one corner
 
 source flow/setup.tcl
-read_db $build/4_placed.odb
+read_db $build/final/$design.odb
+read_spef $build/final/${design}_$corner.spef
 file mkdir $build/abstract
 
 # Read the functional constraints without their driving cells
@@ -10,13 +11,12 @@ file mkdir $build/abstract
 set source [open constraints/$design.func.sdc]
 set lines [split [read $source] \n]
 close $source
-set view_sdc $build/abstract/$design.view.sdc
+set view_sdc $build/abstract/${design}_$corner.view.sdc
 set target [open $view_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $target
+set ::clock_tree_built 1
 read_constraints $view_sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
 # Write this corner alone
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
