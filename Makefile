@@ -13,14 +13,30 @@ LANE := build/lane
 LANE_LAYOUT := LEVEL=lane $(PNR)
 SIGNOFF := signoff run -j $(THREADS)
 FLOW_COMMON := flow/setup.tcl flow/lane/settings.tcl constraints/due_lane.func.sdc
+FLOW_MODES := $(FLOW_COMMON) flow/reports.tcl constraints/due_lane.shift.sdc
 
 # Run a step into its log, and show the log's end if it fails
 log_to = > $(1) 2>&1 || { tail -n 40 $(1); exit 1; }
 
 .PHONY: all test synth lane-synth top-synth lane-floorplan lane-scan lane-place \
   lane-placed lane-timing lane-abstract lane-image lane-check lane-check-case lane-equivalence \
-  early early-lane early-top design-lane design-top \
-  lane-cts lane-route lane-final lane-gds signoff views
+  lane-cts lane-global-route lane-route lane-final lane-gds lane-views lane-route-image lane-signoff-layout \
+  early early-lane early-top design-lane design-top signoff views FORCE
+
+# Delete what a failed step had written
+.DELETE_ON_ERROR:
+
+# Stage inputs by content
+# Each lane stage depends on a list of the checksums of its inputs. The list is
+# made on every call and replaced only when a checksum changes, so a stage is
+# redone when its sources, scripts or the stage before it change in content,
+# and not when a file is only touched or checked out again.
+INPUTS := $(LANE)/inputs
+hash_inputs = @mkdir -p $(INPUTS); sha256sum $(filter-out FORCE,$^) > $@.new; \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+# Make would delete the corners' lists, which a pattern rule writes
+.PRECIOUS: $(INPUTS)/abstract_%.sha
+FORCE:
 
 all: lane-timing lane-abstract
 
@@ -36,7 +52,10 @@ synth: lane-synth top-synth
 lane-synth: $(LANE)/synth/due_lane.v
 top-synth: build/top/synth/due_top.v
 
-$(LANE)/synth/due_lane.v: $(LANE_RTL) constraints/due_lane.func.sdc tools/synth.tcl
+$(INPUTS)/synth.sha: $(LANE_RTL) constraints/due_lane.func.sdc tools/synth.tcl FORCE
+	$(hash_inputs)
+
+$(LANE)/synth/due_lane.v: $(INPUTS)/synth.sha
 	@mkdir -p $(LANE)
 	RTL_FILES="$(LANE_RTL)" SDC_FILE=constraints/due_lane.func.sdc \
 	  $(SYNTH) due_lane $(LANE)/synth $(call log_to,$(LANE)/synth.log)
@@ -54,38 +73,101 @@ lane-scan: $(LANE)/2_scan.odb
 lane-place: $(LANE)/3_place.odb
 lane-placed: $(LANE)/4_placed.odb
 lane-timing: $(LANE)/reports/placed_summary.rpt
+lane-cts: $(LANE)/5_cts.odb
+lane-global-route: $(LANE)/6_global_route.odb
+lane-route: $(LANE)/7_route.odb
+lane-final: $(LANE)/final/due_lane.odb
+lane-gds: $(LANE)/final/due_lane.gds
 
-$(LANE)/1_floorplan.odb: $(LANE)/synth/due_lane.v flow/floorplan.tcl flow/pins.tcl flow/power.tcl $(FLOW_COMMON)
+$(INPUTS)/floorplan.sha: $(LANE)/synth/due_lane.v flow/floorplan.tcl flow/pins.tcl flow/power.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/1_floorplan.odb: $(INPUTS)/floorplan.sha
 	$(LANE_LAYOUT) flow/floorplan.tcl $(call log_to,$(LANE)/floorplan.log)
 
-$(LANE)/2_scan.odb: $(LANE)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)
+$(INPUTS)/scan.sha: $(LANE)/1_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/2_scan.odb: $(INPUTS)/scan.sha
 	$(LANE_LAYOUT) flow/scan_swap.tcl $(call log_to,$(LANE)/scan.log)
 
-$(LANE)/3_place.odb: $(LANE)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FLOW_COMMON)
+$(INPUTS)/place.sha: $(LANE)/2_scan.odb flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/3_place.odb: $(INPUTS)/place.sha
 	$(LANE_LAYOUT) flow/place.tcl $(call log_to,$(LANE)/place.log)
 
-$(LANE)/4_placed.odb: $(LANE)/3_place.odb flow/repair.tcl flow/scan_enable_tree.tcl flow/checks.tcl $(FLOW_COMMON)
+$(INPUTS)/repair.sha: $(LANE)/3_place.odb flow/repair.tcl flow/scan_enable_tree.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/4_placed.odb: $(INPUTS)/repair.sha
 	$(LANE_LAYOUT) flow/repair.tcl $(call log_to,$(LANE)/repair.log)
 
-$(LANE)/reports/placed_summary.rpt: $(LANE)/4_placed.odb flow/timing.tcl $(FLOW_COMMON)
+$(INPUTS)/timing.sha: $(LANE)/4_placed.odb flow/timing.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/reports/placed_summary.rpt: $(INPUTS)/timing.sha
 	$(LANE_LAYOUT) flow/timing.tcl $(call log_to,$(LANE)/timing.log)
 	@cat $@
+
+# Clock trees, then setup and hold repair at SS and FF in both modes
+$(INPUTS)/cts.sha: $(LANE)/4_placed.odb flow/cts.tcl flow/checks.tcl $(FLOW_MODES) FORCE
+	$(hash_inputs)
+$(LANE)/5_cts.odb: $(INPUTS)/cts.sha
+	$(LANE_LAYOUT) flow/cts.tcl $(call log_to,$(LANE)/cts.log)
+	@cat $(LANE)/reports/cts_clocks.rpt
+
+# Global route, repair on its wires, and the congestion report
+$(INPUTS)/global_route.sha: $(LANE)/5_cts.odb flow/global_route.tcl $(FLOW_MODES) FORCE
+	$(hash_inputs)
+$(LANE)/6_global_route.odb: $(INPUTS)/global_route.sha
+	$(LANE_LAYOUT) flow/global_route.tcl $(call log_to,$(LANE)/global_route.log)
+	@grep '^route:' $(LANE)/global_route.log
+
+# Fill and detailed route
+$(INPUTS)/route.sha: $(LANE)/6_global_route.odb flow/route.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/7_route.odb: $(INPUTS)/route.sha
+	$(LANE_LAYOUT) flow/route.tcl $(call log_to,$(LANE)/route.log)
+	@grep '^route:' $(LANE)/route.log
+
+# Final database, DEF, netlist and SPEF, and the routed timing
+LANE_FINAL := $(LANE)/final/due_lane
+$(INPUTS)/final.sha: $(LANE)/7_route.odb flow/final.tcl flow/checks.tcl $(FLOW_MODES) FORCE
+	$(hash_inputs)
+$(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) &: $(INPUTS)/final.sha
+	$(LANE_LAYOUT) flow/final.tcl $(call log_to,$(LANE)/final.log)
+	@cat $(LANE)/reports/final_clocks.rpt
+
+# GDS merged with the kit's cells
+$(INPUTS)/gds.sha: $(LANE_FINAL).def flow/gds.py FORCE
+	$(hash_inputs)
+$(LANE_FINAL).gds: $(INPUTS)/gds.sha
+	klayout -zz -r flow/gds.py -rd design=due_lane -rd def_file=$(LANE_FINAL).def -rd gds_file=$@ \
+	  $(call log_to,$(LANE)/gds.log)
+	@grep '^gds:' $(LANE)/gds.log
 
 # Lane abstracts for the top: LEF, and Liberty at each corner in its own session
 lane-abstract: $(LANE)/abstract/due_lane.lef $(foreach corner,SS FF TT,$(LANE)/abstract/due_lane_$(corner).lib)
 
-$(LANE)/abstract/due_lane.lef: $(LANE)/4_placed.odb flow/abstract_lef.tcl $(FLOW_COMMON)
+$(INPUTS)/abstract_lef.sha: $(LANE_FINAL).odb flow/abstract_lef.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/abstract/due_lane.lef: $(INPUTS)/abstract_lef.sha
 	$(LANE_LAYOUT) flow/abstract_lef.tcl $(call log_to,$(LANE)/abstract_lef.log)
 
-$(LANE)/abstract/due_lane_%.lib: $(LANE)/4_placed.odb flow/abstract_lib.tcl $(FLOW_COMMON)
+$(INPUTS)/abstract_%.sha: $(LANE_FINAL).odb $(LANE_FINAL)_%.spef flow/abstract_lib.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+$(LANE)/abstract/due_lane_%.lib: $(INPUTS)/abstract_%.sha
 	CORNER=$* $(LANE_LAYOUT) flow/abstract_lib.tcl $(call log_to,$(LANE)/abstract_$*.log)
 
-# Picture of the placed lane
+# Hand-off views of the lane: LEF, Liberty at three corners, GDS, DEF, netlist and SPEF
+lane-views: lane-abstract lane-gds lane-final
+
+# Pictures of the placed and the routed lane
 lane-image: runs/lane_placed.png
+lane-route-image: runs/lane_routed.png
+LANE_IMAGE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/image.tcl
 
 runs/lane_placed.png: $(LANE)/4_placed.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LANE)/4_placed.def IMAGE_PNG=$@ IMAGE_WIDTH=300 \
-	  openroad -threads $(THREADS) -no_splash -exit flow/image.tcl $(call log_to,$(LANE)/image.log)
+	IMAGE_DEF=$(LANE)/4_placed.def IMAGE_PNG=$@ IMAGE_WIDTH=300 $(LANE_IMAGE) $(call log_to,$(LANE)/image.log)
+
+runs/lane_routed.png: $(LANE_FINAL).def flow/image.tcl
+	IMAGE_DEF=$(LANE_FINAL).def IMAGE_PNG=$@ IMAGE_WIDTH=300 IMAGE_NETS=1 $(LANE_IMAGE) $(call log_to,$(LANE)/image_routed.log)
 
 # Floorplan and scan targets of the placed lane, and a case that must miss them
 LANE_CHECK_STAGE ?= 4_placed
@@ -120,6 +202,10 @@ early-lane: $(LANE)/3_place.odb
 early-top: build/top/synth/due_top.v
 	$(SIGNOFF) signoff/due_top.toml --early build/top/synth/due_top.v
 
+# Sign-off of the routed lane's timing and layout, without its decks
+lane-signoff-layout: $(LANE_FINAL).gds
+	$(SIGNOFF) signoff/due_lane.toml --only slack,electrical,clocks,placement,routing --out build/signoff/due_lane.layout
+
 # Stages not built yet
-lane-cts lane-route lane-final lane-gds views signoff:
+views signoff:
 	@echo "$@: this stage is not built yet" >&2; exit 1

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a placed or routed level
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,8 +8,13 @@ foreach vt {R L SL} {
 read_def $::env(IMAGE_DEF)
 
 # Hide the nets, which would cover the cells
+# A routed level keeps its signal and clock wires in view.
+set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground}
+if {[info exists ::env(IMAGE_NETS)]} {
+  set hidden {Nets/Power Nets/Ground}
+}
 set options {}
-foreach control {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {
+foreach control $hidden {
   lappend options -display_option [list $control false]
 }
 save_image -width $::env(IMAGE_WIDTH) {*}$options $::env(IMAGE_PNG)
