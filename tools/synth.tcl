@@ -43,10 +43,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
-# Gate the top's own registers; the lane sits behind its regional gate
-if {$top eq "due_top"} {
-  set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
-}
+# Gate registers that hold their value, at both levels
+# The lane sits behind its regional gate as well; local gates there take the
+# hold multiplexers out of the match table and the FIFOs (35,410 cells
+# without them, 26,143 with them at 16 match entries).
+set_clock_gating -cells ICGx2_ASAP7_75t_R -min_bits 4
 
 # Read the RTL and the functional constraints
 set read_args [list -top $top -ignore_assertions]
