@@ -113,9 +113,19 @@ committed at 4c9ae75 (``tools/synth.tcl`` at the functional constraints):
      - 9,004
      - 5,148.3
      - -36
+   * - 16, with local clock gates
+     - 26,143
+     - 9,004
+     - 4,486.6
+     - -53
 
-The lane stays 36% over the plan's 26,000 instances at the smallest allowed
-size. The excess lies outside the match table, in the receive FIFO and
-parser, the transmit FIFO, the issue queue and the registers, which the
-function needs at their specified sizes, so the function was neither padded
+Without local clock gates the lane stays 36% over the plan's 26,000
+instances at the smallest allowed size. Synthesis now gates the lane's
+holding registers as it does the top's (577 gates), which takes the hold
+multiplexers out of the match table and the FIFOs and brings the lane to
+26,143 cells, the planned size. The estimated slack of -53 ps is on the issue
+queue's 32-bit issue-tick sum (``u_issue.held_issue_tick``), a path of the
+RTL. Without the gates, the excess lies outside the match table, in the receive
+FIFO and parser, the transmit FIFO, the issue queue and the registers, which
+the function needs at their specified sizes. The function was neither padded
 nor cut to reach the plan.
