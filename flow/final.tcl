@@ -62,9 +62,12 @@ report_clock_trees $reports/final_clocks.rpt
 report_timing_summary $reports/final_summary.rpt
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_setup_paths.rpt
 report_checks -path_delay min -scenes {SS FF shift_SS shift_FF} -group_path_count 20 -digits 1 > $reports/final_hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_limits.rpt
 
 # Check the pins against their slew, load and fanout limits
+# Sign-off judges the nets of the held test inputs as if they switched, so
+# their case analysis is taken off first.
+unset_case_analysis [get_ports [list $scan_mode_port $scan_enable_port]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/final_limits.rpt
 set over [regexp -all -line {\(VIOLATED\)$} [read [open $reports/final_limits.rpt]]]
 puts "check: $over pins over their slew, load or fanout limits"
 fail_if {$over > 0} "$over pins over their limits, listed in $reports/final_limits.rpt"

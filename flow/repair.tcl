@@ -13,10 +13,23 @@ source flow/scan_enable_tree.tcl
 # Buffer every port that switches
 # The clock ports get the root buffers of their trees instead. buffer_ports
 # leaves out scan_mode, which case analysis holds in both modes, so its buffer
-# is put in by hand.
+# is put in by hand. Repair leaves that net alone too, and it reaches gates
+# across the lane, so the buffer is the scan enable tree's stronger cell.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-insert_buffer -buffer_cell $port_buffer -net $scan_mode_port \
+insert_buffer -buffer_cell $scan_enable_buffer -net $scan_mode_port \
   -buffer_name ${scan_mode_port}_buffer -net_name ${scan_mode_port}_buffered
+
+# Keep each port's net between the port and its buffer
+# Timing repair would otherwise take some port buffers out again, or join
+# logic to the port.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} continue
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # Mend slews, loads and fanouts, then legalize
 estimate_parasitics -placement
