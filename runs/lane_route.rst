@@ -135,7 +135,8 @@ The router ended with no violation, on 176,234 um of wire and 322,820 vias::
     route: 0 violations left by the router
 
 The die is 50.22 x 196.56 um, as the floorplan sizes it from the scan
-netlist.
+netlist. SLVT cells are 983 of the 34,218 placed cells (2.9%), against the
+specification's 25%.
 
 What limits timing
 ------------------
@@ -239,3 +240,6 @@ fails until it exists. The GDS pins are written on the kit's pin datatype
 (251) and copied to the drawn one (0); datatypes 16 and 20 belong to other
 kits' maps and are not used by this kit's. The three SPEF files hold the same
 parasitics, since the kit's extraction rules have a single process corner.
+The floorplan check (``tests/layout/check_floorplan.tcl``) is written for a
+placed lane and counts fill as cells, so on the final DEF it misses only its
+utilization target (100% with fill) and passes the rest.
