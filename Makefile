@@ -106,7 +106,7 @@ $(LANE)/reports/placed_summary.rpt: $(INPUTS)/timing.sha
 	@cat $@
 
 # Clock trees, then setup and hold repair at SS and FF in both modes
-$(INPUTS)/cts.sha: $(LANE)/4_placed.odb flow/cts.tcl flow/checks.tcl $(FLOW_MODES) FORCE
+$(INPUTS)/cts.sha: $(LANE)/4_placed.odb flow/cts.tcl flow/checks.tcl tools/layout.tcl $(FLOW_MODES) FORCE
 	$(hash_inputs)
 $(LANE)/5_cts.odb: $(INPUTS)/cts.sha
 	$(LANE_LAYOUT) flow/cts.tcl $(call log_to,$(LANE)/cts.log)

@@ -13,7 +13,9 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 
 # Build a balanced tree on each clock
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+# The layout tool's own options for the tree come from tools/.
+source tools/layout.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
 
 # Give a tree to each clock that was left without one
 # The tree builder may leave a clock of a few registers on its port's net.
