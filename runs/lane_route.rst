@@ -37,6 +37,12 @@ shift mode counts because the three trees are clocked together by
 ``tx_clk`` registers into ``core_clk`` synchronizers missed hold by 42 ps at
 FF.
 
+Synthesis now gives the lane 592 local clock gates, whose test enables the
+scan swap ties to ``scan_en``. The tree builder balanced the gated branches
+with the rest and copied some gates, which ended at 660. Sign-off times the
+registers behind the gates in the shift mode too, where the test enables are
+held at 1, and its shift-mode hold covers them.
+
 Insertion and skew at the registers of the routed lane, each register's
 latency taken midway between its early and late arrival
 (``build/lane/reports/final_clocks.rpt``):
