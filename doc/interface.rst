@@ -743,7 +743,9 @@ capture banks hold 64-bit sample words.
      - receive record of entry e: [23:0] first header arrival minus symbol
        tick; [47:24] last header arrival minus symbol tick; [56:48] PRBs
        received; [57] a header was received; [58] early; [59] late;
-       [60] mismatch
+       [60] a header failed the lane's PRB-range or udCompHdr check (a
+       mismatch found by the top's descriptor compare shows only in the
+       verdict counters)
 
 .. list-table:: Capture word
    :header-rows: 1
