@@ -183,3 +183,57 @@ The real lane abstract, the clock tree, the scan swap and stitching, hold,
 detailed routing and DRC of the grid were not run. Sign-off was not run on
 this layout. The top's timing above has ideal clocks with budgeted latency,
 so it says nothing yet about skew or insertion.
+
+Placement with the routed lane's abstracts
+------------------------------------------
+
+The second run placed the top with the real abstracts of the routed lane
+(``build/lane/abstract``, from the lane RTL with 16 match entries and local
+clock gates, 26,172 cells) and the top netlist synthesized from the RTL of
+the top as committed at 941e4e6 and later (23,120 cells, 8,323 registers,
+406 clock gates, 15,010 um2 with the SRAMs). It was made with
+``make top-synth top-floorplan top-pdn top-place top-route-estimate top-ir
+top-images``.
+
+The lane's routed outline (50.22 x 196.56 um) gives a die of 468.3 x
+285.1 um (1.64:1). The core is 71.6% full with the macros, and the top's own
+cells fill 16.2% of its rows.
+
+The first placement read -792.9 ps at the eight new lane-wake synchronizers,
+whose ``rx{k}_axis_tvalid`` inputs had no crossing bound and were timed as
+``rx_clk{k}`` to ``core_clk`` paths, and -126.4 ps at ``scan_in[0]``, whose
+functional-mode budget of 550 ps left no room for the lane's own input path.
+The constraints now bound each ``tvalid`` to its synchronizer by one
+``rx_clk`` period with hold unchecked, and give ``scan_in`` a nominal 100 ps
+in functional mode, where the tester holds it static.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Overflow (tracks)
+   * - Placed, before the constraint fixes
+     - -792.9
+     - -6,575.6
+     - not run
+   * - Placed
+     - 0
+     - 0
+     - not run
+   * - Global route estimate
+     - -84.4
+     - -1,364.9
+     - 325, on 320 gcell edges of the reduced capacity
+
+At global route the worst paths run from the half-row request and beat
+registers (``u_lane_half1.request_descriptor``, ``request_data``,
+``sched_data``) to the far lanes and verdict units, up to about 200 um, and
+from the time base's half registers to ``u_lane0`` and ``u_lane7``. The
+top's placement has no timing repair yet, and these nets are driven by
+minimum flops through the placer's buffers alone. The static IR estimate at
+this placement is 0.58% on VDD and 1.14% on VSS, against the top's 1.5%.
+
+.. image:: top_placement.png
+   :width: 60%

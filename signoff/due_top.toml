@@ -30,11 +30,12 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan chains in functional mode keep the lanes' hop budgets
+# Scan inputs are held static in functional mode; scan outputs keep the
+# lanes' hop budget
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.25]
 
 [[macro]]
