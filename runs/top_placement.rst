@@ -190,7 +190,7 @@ Placement with the routed lane's abstracts
 The second run placed the top with the real abstracts of the routed lane
 (``build/lane/abstract``, from the lane RTL with 16 match entries and local
 clock gates, 26,172 cells) and the top netlist synthesized from the RTL of
-the top as committed at 941e4e6 and later (23,120 cells, 8,323 registers,
+the top as committed at 941e4e6 (23,120 cells, 8,323 registers,
 406 clock gates, 15,010 um2 with the SRAMs). It was made with
 ``make top-synth top-floorplan top-pdn top-place top-route-estimate top-ir
 top-images``.

@@ -1,0 +1,118 @@
+Runs
+====
+
+Each row is one run that decided something. Setup figures are at SS
+(0.63 V, 100 C) with the 5% derate and the constraints' uncertainty; hold is
+the worst over SS and FF. "Ideal" marks timing with ideal clocks, before the
+clock tree. Overflow is that of global routing, in tracks. The DRC count is
+the router's own; the kit's DRC deck has not been run. Every figure that
+rests on the fakeram views is an estimate, because they have typical timing
+only. The record of each run is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - RTL
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - lane, synthesis, 32 entries
+     - 662ae83
+     - -84 (estimate)
+     -
+     -
+     -
+     -
+     - 44,598 cells, 6,494 um2
+     - ``synthesis.rst``
+   * - lane, synthesis, 16 entries
+     - 4c9ae75
+     - -36 (estimate)
+     -
+     -
+     -
+     -
+     - 35,410 cells, 5,148 um2
+     - ``synthesis.rst``
+   * - lane, synthesis, 16 entries, local clock gates
+     - 7cd9231
+     - -1 (estimate)
+     -
+     -
+     -
+     -
+     - 26,172 cells, 4,508 um2
+     - ``synthesis.rst``
+   * - top, synthesis, lanes as black boxes
+     - 941e4e6
+     - met within 3 (estimate)
+     -
+     -
+     -
+     -
+     - 23,120 cells, 15,010 um2 with SRAMs
+     - ``top_placement.rst``
+   * - lane, placed, 32 entries
+     - d1babd2
+     - -56.5 (ideal)
+     - -642.8
+     - -9.0 (ideal)
+     - not run
+     - not run
+     - 7,751 um2 of cells, 56.2%
+     - ``lane_placement.rst``
+   * - lane, placed, 16 entries
+     - c632b04
+     - -43.3 (ideal), +11.1 between registers
+     - -100.9
+     - +18.3 (ideal)
+     - not run
+     - not run
+     - 5,400 um2 of cells, 56%
+     - ``lane_route.rst``
+   * - lane, routed and extracted, 16 entries
+     - c632b04
+     - +6.0
+     - 0
+     - +14.8
+     - 0
+     - 0
+     - 5,909 um2 of cells, 62%
+     - ``lane_route.rst``
+   * - top, placed, stand-in lane
+     - c5ff85b
+     - -179.9 (ideal)
+     - -1,663
+     - not run
+     - 2,736 (reduced capacity)
+     - not run
+     - 4,627 um2 of cells, 21% of rows
+     - ``top_placement.rst``
+   * - top, placed, routed lane's abstracts
+     - 941e4e6
+     - 0 (ideal)
+     - 0
+     - not run
+     - 325 (reduced capacity)
+     - not run
+     - 16.2% of rows, 71.6% of the core with macros
+     - ``top_placement.rst``
+   * - top, global route estimate, routed lane's abstracts
+     - 941e4e6
+     - -84.4 (ideal)
+     - -1,364.9
+     - not run
+     - 325 (reduced capacity)
+     - not run
+     -
+     - ``top_placement.rst``
+
+The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
+the functional mode, where the end lockup latch opens on the falling edge;
+every register-to-register path of the placed lane meets with +11.1 ps, and
+the clock tree stage closes the ports (+6.0 ps routed).
