@@ -194,6 +194,9 @@
       "model": [
         "tb/models/fakeram7_128x64.sv"
       ]
+    },
+    {
+      "name": "due_lane"
     }
   ],
   "platform": "asap7",

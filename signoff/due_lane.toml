@@ -56,3 +56,12 @@ reason = "the scan flops, chains and lockup latches are put in after the floorpl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock and at the end of each chain"
+
+# The testbench holds the block's SRAMs around the lane
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
