@@ -35,14 +35,14 @@ First review
        the receive record is written.
      - ``verdicts``: headers at the window end, at the end of the grace and
        one tick later, a 273-PRB section across its window close, reuse with
-       the table full (planned)
+       the table full (fails on one receive-record check, listed in ``tb/pending``); unit bench of the match path
    * - R2
      - The schedule of 512 sections could not hold one frame of a single
        eAxC at 30 kHz, which has 280 symbols.
      - serious
      - The schedule describes a repeating period of whole slots, with ticks
        relative to the period start.
-     - ``schedule``: several periods with a full half (planned)
+     - ``schedule``: several periods with a full half (fails, listed in ``tb/pending``)
    * - R3
      - A swap of halves at the frame boundary came after the old half had
        already handed over sections of the next frame, so two entries with
@@ -51,7 +51,7 @@ First review
      - The swap takes effect when the reader wraps to the head of its list,
        and a status bit shows the active half.
      - ``schedule``: a swap at the largest advance, no section of the old
-       half after it, no key allocated twice (planned)
+       half after it, no key allocated twice (fails, listed in ``tb/pending``)
    * - R4
      - A symbol start minus an advance gave a 24-bit issue time that was
        never reached, a window past the frame end judged an on-time arrival
@@ -61,7 +61,7 @@ First review
        issue when the time is reached or passed, and skipped sections
        dropped and counted.
      - ``time``: issue and windows across the frame wrap and the 32-bit
-       wrap, early, late and missing ``frame_sync`` (planned)
+       wrap, early, late and missing ``frame_sync``
    * - R5
      - Stopping a lane left a host write without ``BVALID``, froze
        ``sched_ready`` so that every lane stopped issuing, cut a C-plane
@@ -72,7 +72,7 @@ First review
        active lanes, and whole frames dropped and counted while inactive.
      - ``stop`` and ``host``: access to a stopped lane, stop and start in
        mid-frame with traffic on the other lanes, a section for every lane
-       while one is stopped (planned)
+       while one is stopped
    * - R6
      - A 64-bit FIFO read gave one PRB every 3.5 cycles and a 64-bit sample
        output one every 6, against one every 2.
@@ -80,7 +80,7 @@ First review
      - The FIFO read takes two words a cycle, the parser 16 bytes, the
        decompressor gives 192 bits a cycle, and only a lane being captured
        sees back-pressure.
-     - ``capacity``: cycles per PRB and per header (planned)
+     - ``capacity``: cycles per PRB and per header
    * - R7
      - ``core_rst_n`` reset only one side of each lane FIFO, so a pointer
        jump across three Gray bits could be misread, stale words were read
@@ -93,7 +93,7 @@ First review
        stopped by its gate.
      - ``resets`` and ``reset_min``: core reset alone in mid-traffic with the
        FIFOs partly full, the first access after it, each reset at its
-       minimum length in each cycle of a FIFO transfer (planned)
+       minimum length in each cycle of a FIFO transfer (not written yet, listed in ``tb/pending``); unit benches of both lane FIFOs under each reset
    * - R8
      - In shift the ``cfg_clk`` flops ran at half ``scan_clk`` or not at
        all, flops with an asynchronous reset fell out of the chains, and
@@ -120,14 +120,14 @@ First review
      - serious
      - The budget uses the kit's figures, and a crossbar register in the
        centre gap keeps every hop under about 250 um.
-     - placed timing of the top at SS, crossbar paths reported (planned)
+     - placed timing of the top at SS, crossbar paths reported (``runs/top_placement.rst``)
    * - R11
      - The crossbar's 462 to 528 wires and about 270 broadcast wires met
        about 570 M4 and M6 tracks in the strip beside the descriptor SRAMs.
      - serious
      - The crossbar runs on M6 over the SRAM row, and a track budget for each
        lane column is checked against the congestion map.
-     - the top's global route and congestion map (planned)
+     - the top's global route estimate, congestion map and track count per lane column (``runs/top_placement.rst``)
    * - R12
      - One alternating 50 um bump array gave each rail one bump per
        5,000 um2, which scales the kit's measured 2.7% drop to 3 to 6% in the
@@ -136,27 +136,27 @@ First review
      - One 50 um array for each rail, interleaved, sources on the strap
        footprint under each bump, wide M8 and M9 straps, and the 2% split as
        0.5% for the lane and 1.5% for the top.
-     - ir check at both levels with these sources (planned)
+     - the top's static drop at placement from the bump sources, 0.58% VDD and 1.14% VSS (``runs/top_placement.rst``, an estimate); sign-off's ir check at both levels (planned)
    * - R13
      - The top's grid on M7 to M9 reached neither its own cells nor the
        SRAMs' M4 supply pins.
      - serious
      - M1 and M2 rails and M5 and M6 straps in the top's regions, and macro
        grids over the SRAMs.
-     - unconnected-supply check in CI, grid and macros checks (planned)
+     - the power grid check of the top's grid stage, both rails connected (``runs/top_placement.rst``); sign-off's grid and macros checks (planned)
    * - R14
      - A core sized for 62% at the first synthesis would finish at 73 to 84%
        after scan and the clock tree and repair.
      - serious
      - The core is sized for 62% of the final placed cells, first as the scan
        netlist's area times 1.15, then from the first routed lane.
-     - utilization script at placement and after routing (planned)
+     - utilization check of the lane at placement and after routing (``runs/lane_placement.rst``, ``runs/lane_route.rst``); the top's not yet
    * - R15
      - The SRAM row was exactly the 42 um macro height, with no room for a
        halo.
      - minor
      - A 46 um row.
-     - macros check, utilization script (planned)
+     - the top's floorplan places a 46 um SRAM row with 1 um halos (``runs/top_placement.rst``); sign-off's macros check (planned)
 
 Second review
 -------------
@@ -180,8 +180,8 @@ and is fixed in the design as the document Interface now specifies.
      - The key's 12 time bits are subframe, slot and symbol, 4 bits each,
        larger IDs are malformed, and the register limits keep an entry's
        life under 10 ms.
-     - ``verdicts``: sections with one key a subframe apart, IDs over each
-       limit (planned)
+     - ``verdicts``: IDs over each limit; sections with one key a subframe
+       apart (planned)
    * - S2
      - A lane with a short advance held up the shared schedule reader, so
        the other lanes issued late.
@@ -190,27 +190,27 @@ and is fixed in the design as the document Interface now specifies.
        section a short lead (``SCHED_LEAD``) ahead of its issue tick, which
        the lane waits for.
      - ``schedule``: lanes with different advances, every section issued on
-       its tick (planned)
+       its tick (fails on lane 7, listed in ``tb/pending``)
    * - S3
      - A stopped lane missed resets because its clock gate stayed closed.
      - serious
      - The gate is held open during every reset that reaches the lane and
        for 64 cycles after it.
-     - ``resets`` and ``stop``: each reset while a lane is stopped (planned)
+     - ``resets`` (not written yet) and ``stop``; the top's unit bench holds each lane gate open through every reset
    * - S4
      - Stopping a lane gave false ``MISSING`` verdicts for sections already
        issued.
      - serious
      - The ``DRAINING`` state, which keeps receiving and judging until no
        entry is valid.
-     - ``stop``: a stop with sections outstanding (planned)
+     - ``stop``: a stop with sections outstanding
    * - S5
      - ``core_rst_n`` in mid-message joined two C-plane messages in one
        Ethernet frame.
      - serious
      - A message starts only when it is whole in the FIFO, and the transmit
        side finishes a message that it has started.
-     - ``resets``: core reset in each word of a message (planned)
+     - ``resets`` (not written yet); the transmit FIFO's unit bench checks whole messages after a core reset alone in mid-message
    * - S6
      - ``cfg_rst_n`` had no effect while ``core_rst_n`` stopped ``cfg_clk``.
      - serious
@@ -218,4 +218,4 @@ and is fixed in the design as the document Interface now specifies.
        the internal configuration reset is held until ``cfg_clk`` has run 16
        cycles.
      - ``resets`` and ``reset_min``: ``cfg_rst_n`` inside ``core_rst_n``, at
-       minimum length and released in either order (planned)
+       minimum length and released in either order (not written yet); the top's unit bench applies ``cfg_rst_n`` alone and inside ``core_rst_n``
