@@ -62,10 +62,11 @@ while {[llength $loads] > 1} {
   set next {}
   set index 0
   foreach cluster [clusters $loads $scan_enable_fanout] {
+    # Name the buffer and its net apart, since a netlist cannot give one name to both
     set name scan_enable_${level}_$index
     set x [expr {round([tcl::mathop::+ {*}[lmap pin $cluster {lindex $pin 1}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap pin $cluster {lindex $pin 2}]] / double([llength $cluster]))}]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     foreach pin $cluster {
       set iterm [lindex $pin 0]
