@@ -353,24 +353,8 @@ Trunk budget
 
 The budget table gives the latency of ``core_clk`` at each lane's clock pin
 and in each top region. It is published at floorplan freeze, and every
-routed arrival must land within 20 ps of it. The first estimate is below. The
-routed figures have not been measured yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Point
-     - Estimated latency
-     - Routed
-   * - trunk taps, all ten
-     - 200 ps
-     - not yet measured
-   * - ``core_clk`` pin of ``u_lane0`` to ``u_lane7``
-     - 250 ps
-     - not yet measured
-   * - registers and SRAM clock pins, lanes and top regions
-     - 450 to 500 ps
-     - not yet measured
+routed arrival must land within 20 ps of it. The table is in the section
+Clock tree budget.
 
 Enable path
 ~~~~~~~~~~~
@@ -409,6 +393,95 @@ arrives earlier than a lane tap, so the ``cfg_clk`` gate, nearest the root,
 has the least. Each enable path's slack against its own gate's arrival is
 reported by the skew script.
 
+Clock tree budget
+-----------------
+
+The table below is the budget of ``core_clk`` latency from the block's
+``core_clk`` pin, in the ``func`` mode at SS and FF. At SS it holds the trunk
+plan: 200 ps at the taps, 250 ps at the lane pins and 450 to 500 ps at the
+registers. The FF figures are the SS figures times 0.60, the ratio of the
+routed lane's mean ``core_clk`` insertion at FF to that at SS (115.7 ps and
+191.6 ps).
+
+A region is named after the regional gate that clocks it. ``lane0`` to
+``lane7`` hold the flops of that lane and the strip registers behind its
+gate, ``capture`` and ``banks`` the registers and SRAM clock pins behind their
+gates, and ``root`` every other ``core_clk`` register, which takes the trunk
+directly or through a local gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Pins
+     - SS (ps)
+     - FF (ps)
+   * - ``taps``
+     - clock pin of each of the ten regional gates
+     - 200
+     - 120
+   * - ``u_lane0``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane1``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane2``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane3``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane4``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane5``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane6``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``u_lane7``
+     - ``core_clk`` pin of the lane
+     - 250
+     - 150
+   * - ``lane0``, ``lane1``, ``lane2``, ``lane3``, ``lane4``, ``lane5``,
+       ``lane6``, ``lane7``
+     - every flop of the lane, and the strip registers behind its gate
+     - 450 to 500
+     - 270 to 300
+   * - ``capture``, ``banks``, ``root``
+     - registers and SRAM clock pins of the top region
+     - 450 to 500
+     - 270 to 300
+
+A pin must arrive within 20 ps of its figure. In a region, the earliest
+register may arrive at most 20 ps before the start of its window and the
+latest at most 20 ps after its end. A latency is taken midway between the
+pin's early and late arrival, as sign-off takes it, so that the 5% derate
+widens neither the skew nor the window. A lane's flops are timed flat, as the
+top's arrival at the lane's ``core_clk`` pin plus the lane's own insertion,
+which is measured on the routed lane with its extracted wires at the same
+corner. The lane's Liberty view is not used for this, because it gives one
+latency for each clock pin and not the spread over the lane's flops.
+
+The clock check (``make check-clocks``) reads its figures from this table,
+so any change to the budget is made here alone.
+
+The constraints set no limit on the slew of clock paths. The clock slew check
+(``make check-clock-slew``) therefore holds the registers' clock pins to the
+60 ps that sign-off applies on ASAP7, at SS and FF in both modes rather than
+at the typical corner alone, and every other pin of the clock trees to its
+Liberty limit. A limit set in the constraints with ``set_max_transition
+-clock_path`` would hold every pin of the trees.
+
 Floorplan
 ---------
 
@@ -423,7 +496,9 @@ The lane is sized for 62% utilization of its final placed cells, scan flops,
 clock tree and repair buffers included. Until a lane has been routed, the
 final cells are estimated as the scan netlist's cell area times 1.15. After
 the first routed lane the factor is replaced by the measured ratio of routed
-to scan-netlist cell area, and the outline is set again.
+to scan-netlist cell area, and the outline is set again. A routed lane must
+lie within 2 points of 62%, counting every placed cell but fill and decap,
+taps included, as sign-off counts them.
 
 At the planned size the scan netlist holds about 6,000 scan flops
 (``SDFHx1``, 1.35 x 0.27 um, 0.36 um2) and about 20,000 other cells of about
@@ -812,11 +887,11 @@ has.
      - Result
    * - lane utilization
      - 62% of the final placed cells
-     - utilization script
+     - ``make check-utilization``
      - not yet run
    * - channels between lanes
      - at most 10 um
-     - utilization script (floorplan settings)
+     - ``make check-channels``
      - not yet run
    * - setup uncertainty
      - 25 ps ``core_clk``, 50 ps ``cfg_clk``, 75 ps ``rx_clk`` and ``tx_clk``,
@@ -847,27 +922,27 @@ has.
      - not yet run
    * - ``core_clk`` insertion
      - at most 595 ps to any flop or SRAM pin
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - ``core_clk`` skew
      - at most 100 ps block-wide, 80 ps within a lane or top region
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - ``cfg_clk`` insertion
      - at most 420 ps
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - ``rx_clk`` and ``tx_clk`` insertion
      - at most 595 ps
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - ``rx_clk`` and ``tx_clk`` skew
      - at most 80 ps for each ``rx_clk``, 100 ps for ``tx_clk``
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - routed trunk arrivals
      - within 20 ps of the trunk budget
-     - skew script
+     - ``make check-clocks``
      - not yet run
    * - regional enable paths
      - one cycle, setup met against the gate's own arrival
@@ -875,15 +950,15 @@ has.
      - not yet run
    * - gated ``core_clk`` flops
      - at least 90% behind a regional or local gate
-     - own script, planned
+     - ``make check-gating``, at the top
      - not yet run
    * - SLVT cells
      - at most 25% of instances
-     - own script, planned
+     - ``make check-slvt``
      - not yet run
    * - IR drop
      - at most 2% per rail, SRAMs at 2.5 mW
-     - sign-off ir check at both levels
+     - sign-off ir check at both levels, ``make check-ir`` for their sum
      - not yet run
    * - receive throughput
      - ``rx_gbps`` at least 199
