@@ -116,7 +116,7 @@ if on_chains != summary["flops"]:
     failures.append(f"{summary['flops'] - on_chains} of {summary['flops']} flops on no chain")
 for instance, master, reason in summary["off_chain"]:
     failures.append(f"{instance} ({master}): {reason}")
-figures = (f"{len(summary['chains'])} chains of {' '.join(lengths)} flops, {on_chains} of {summary['flops']} flops "
+figures = (f"{len(summary['chains'])} chains shifting {' '.join(lengths)} cycles, {on_chains} of {summary['flops']} flops "
            f"on chains, {len(summary['off_chain'])} sequential cells off them")
 if failures:
     for failure in failures[:20]:
