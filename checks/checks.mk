@@ -5,85 +5,150 @@ CHECK_THREADS ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
-CHECK_LEVEL = $(or $(filter lane top,$(LEVEL)),$(error LEVEL must be lane or top, not $(LEVEL)))
-CHECK_LANE = build/checks/lane
-CHECK_LAYOUT = $(or $(PNR),$(error PNR is not set: the make include in tools/ names the layout tool))
-CHECK_ENV = LEVEL=$(CHECK_LEVEL) CHECK_THREADS=$(CHECK_THREADS)
-CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+LAYOUT_LEVEL = $(or $(filter lane top,$(LEVEL)),$(error LEVEL must be lane or top, not $(LEVEL)))
+LAYOUT_LANE_RESULTS = build/checks/lane
+LAYOUT_TOOL = $(or $(PNR),$(error PNR is not set: the make include in tools/ names the layout tool))
+LAYOUT_ENV = LEVEL=$(LAYOUT_LEVEL) CHECK_THREADS=$(CHECK_THREADS)
+LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-LAYOUT_CHECKS := check-clocks check-clock-slew
-CHECKS_lane := check-clocks check-clock-slew
-CHECKS_top := $(LAYOUT_CHECKS)
-CHECK_CASES := check-case-clocks check-case-clock-slew
+LAYOUT_CHECKS := check-clocks check-clock-slew check-utilization check-channels check-gating check-slvt
+LAYOUT_CHECKS_lane := check-clocks check-clock-slew check-utilization check-slvt check-ir
+LAYOUT_CHECKS_top := $(LAYOUT_CHECKS) check-ir
+LAYOUT_CASES := check-case-clocks check-case-clock-slew check-case-utilization check-case-channels \
+  check-case-gating check-case-slvt check-case-ir
+CHECK_TARGETS += check-layout-lane check-layout-top check-layout-cases
 
-.PHONY: checks check-cases $(LAYOUT_CHECKS) $(CHECK_CASES)
+.PHONY: check-layout check-layout-lane check-layout-top check-layout-cases check-ir \
+  $(LAYOUT_CHECKS) $(LAYOUT_CASES)
 
 # Run the checks on the layout tool's threads, pinned to this count
-$(LAYOUT_CHECKS) $(CHECK_CASES): private THREADS = $(CHECK_THREADS)
+$(LAYOUT_CHECKS) $(LAYOUT_CASES): private THREADS = $(CHECK_THREADS)
 
-# Every check of the level, each run even when one before it failed
-checks:
-	@failed=""; for target in $(CHECKS_$(CHECK_LEVEL)); do \
-	  $(CHECK_MAKE) $$target LEVEL=$(CHECK_LEVEL) || failed="$$failed $$target"; \
+# Every check of a level, each run even when one before it failed
+check-layout:
+	@failed=""; for target in $(LAYOUT_CHECKS_$(LAYOUT_LEVEL)); do \
+	  $(LAYOUT_MAKE) $$target LEVEL=$(LAYOUT_LEVEL) || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "checks: FAIL at the $(CHECK_LEVEL):$$failed"; exit 1; fi; \
-	echo "checks: PASS at the $(CHECK_LEVEL)"
+	if [ -n "$$failed" ]; then echo "check-layout: FAIL at the $(LAYOUT_LEVEL):$$failed"; exit 1; fi; \
+	echo "check-layout: PASS at the $(LAYOUT_LEVEL)"
+
+check-layout-lane:
+	@$(LAYOUT_MAKE) check-layout LEVEL=lane
+
+check-layout-top:
+	@$(LAYOUT_MAKE) check-layout LEVEL=top
 
 # Measure the lane for a check of the top
 # The top adds the lane's figures to its own. The lane's run is redone each
 # time, and may fail on its own limits: only its figures are needed here.
-lane_figures = $(if $(filter top,$(2)),@mkdir -p $(CHECK_LANE); rm -f $(CHECK_LANE)/$(1).figures; \
-  echo "checks: measuring the lane for the top's $(1) check"; \
-  CHECK=$(1) LEVEL=lane CHECK_THREADS=$(CHECK_THREADS) CHECK_RESULTS=$(CHECK_LANE) \
+layout_lane_figures = $(if $(filter top,$(2)),@mkdir -p $(LAYOUT_LANE_RESULTS); rm -f $(LAYOUT_LANE_RESULTS)/$(1).figures; \
+  echo "check-$(1): measuring the lane for the top"; \
+  CHECK=$(1) LEVEL=lane CHECK_THREADS=$(CHECK_THREADS) CHECK_RESULTS=$(LAYOUT_LANE_RESULTS) \
     DATABASE=build/lane/final/due_lane.odb PARASITICS=build/lane/final/due_lane_CORNER.spef \
-    $(CHECK_LAYOUT) checks/$(1).tcl > $(CHECK_LANE)/$(1).log 2>&1; \
-  grep '^check: \(PASS\|FAIL\)' $(CHECK_LANE)/$(1).log; \
-  test -s $(CHECK_LANE)/$(1).figures || { echo "checks: the lane's run wrote no figures" >&2; exit 1; })
+    $(LAYOUT_TOOL) checks/$(1).tcl > $(LAYOUT_LANE_RESULTS)/$(1).log 2>&1; \
+  grep '^check: \(PASS\|FAIL\)' $(LAYOUT_LANE_RESULTS)/$(1).log; \
+  test -s $(LAYOUT_LANE_RESULTS)/$(1).figures || { echo "check-$(1): the lane's run wrote no figures" >&2; exit 1; })
 
 # Run a check of the level, with a verdict line also where the session stopped
-run_check = CHECK=$(1) $(CHECK_ENV) $(CHECK_LAYOUT) checks/$(1).tcl || \
-  { status=$$?; echo "checks: FAIL $(1) ($(CHECK_LEVEL)), exit status $$status"; exit $$status; }
+layout_check = CHECK=$(1) $(LAYOUT_ENV) $(LAYOUT_TOOL) checks/$(1).tcl || \
+  { status=$$?; echo "check-$(1): FAIL at the $(LAYOUT_LEVEL), exit status $$status"; exit $$status; }
 
 # Clock insertion, skew and the trunk budget, at SS and FF in both modes
 check-clocks:
-	$(call lane_figures,clocks,$(CHECK_LEVEL))
-	$(call run_check,clocks)
+	$(call layout_lane_figures,clocks,$(LAYOUT_LEVEL))
+	$(call layout_check,clocks)
 
 # Slew at every pin of the clock trees
 check-clock-slew:
-	$(call run_check,clock_slew)
+	$(call layout_check,clock_slew)
+
+# Utilization of each partition
+check-utilization:
+	$(call layout_lane_figures,utilization,$(LAYOUT_LEVEL))
+	$(call layout_check,utilization)
+
+# Channels between the lanes
+check-channels:
+	$(call layout_check,channels)
+
+# Share of core_clk flops behind a regional or local gate
+check-gating:
+	$(call layout_lane_figures,gating,$(LAYOUT_LEVEL))
+	$(call layout_check,gating)
+
+# Share of SLVT instances
+check-slvt:
+	$(call layout_lane_figures,slvt,$(LAYOUT_LEVEL))
+	$(call layout_check,slvt)
+
+# IR drop of each level against its share, and of both against the total
+check-ir:
+	LEVEL=$(LAYOUT_LEVEL) tclsh checks/ir.tcl || \
+	  { status=$$?; echo "check-ir: FAIL at the $(LAYOUT_LEVEL), exit status $$status"; exit $$status; }
 
 # Bad inputs on which each check must fail
 # Each case writes a bad copy under build/checks/cases and runs the check on
 # it; the case passes only if the check fails and names the planted fault.
-CASES := build/checks/cases
-CASE_LANE_DATABASE := build/lane/final/due_lane.odb
-CASE_ENV = CHECK_THREADS=$(CHECK_THREADS) PARASITICS=build/lane/final/due_lane_CORNER.spef
+LAYOUT_CASE_DIR := build/checks/cases
+LAYOUT_CASE_LANE := build/lane/final/due_lane.odb
+LAYOUT_CASE_TOP := $(firstword $(wildcard build/top/final/due_top.odb) build/top/place.odb)
+LAYOUT_CASE_ENV = CHECK_THREADS=$(CHECK_THREADS) PARASITICS=build/lane/final/due_lane_CORNER.spef
 
 # Run a check on a bad input and expect it to fail naming the fault
 # $(1) case, $(2) the check's command, $(3) the words of the expected miss
-expect_failure = if $(2) > $(CASES)/$(1)/check.log 2>&1; then \
-    echo "case $(1): the check passed a bad input, see $(CASES)/$(1)/check.log" >&2; exit 1; fi; \
-  grep -E '^check: +(MISS|FAIL)' $(CASES)/$(1)/check.log | head -n 12; \
-  grep -q '$(3)' $(CASES)/$(1)/check.log || \
-    { echo "case $(1): the check failed without '$(3)', see $(CASES)/$(1)/check.log" >&2; exit 1; }; \
+layout_expect_failure = if $(2) > $(LAYOUT_CASE_DIR)/$(1)/check.log 2>&1; then \
+    echo "case $(1): the check passed a bad input, see $(LAYOUT_CASE_DIR)/$(1)/check.log" >&2; exit 1; fi; \
+  grep -E '^check: +(MISS|FAIL)' $(LAYOUT_CASE_DIR)/$(1)/check.log | head -n 12; \
+  grep -q '$(3)' $(LAYOUT_CASE_DIR)/$(1)/check.log || \
+    { echo "case $(1): the check failed without '$(3)', see $(LAYOUT_CASE_DIR)/$(1)/check.log" >&2; exit 1; }; \
   echo "case $(1): the check failed on its bad input, as it must"
 
-check-cases:
-	@failed=""; for target in $(CHECK_CASES); do \
-	  $(CHECK_MAKE) $$target || failed="$$failed $$target"; \
+check-layout-cases:
+	@failed=""; for target in $(LAYOUT_CASES); do \
+	  $(LAYOUT_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "check-cases: FAIL:$$failed"; exit 1; fi; \
-	echo "check-cases: every check failed on its bad input"
+	if [ -n "$$failed" ]; then echo "check-layout-cases: FAIL:$$failed"; exit 1; fi; \
+	echo "check-layout-cases: every check failed on its bad input"
 
 check-case-clocks:
-	@mkdir -p $(CASES)/clocks
-	tclsh tests/cases/clock_budget_off.tcl doc/specification.rst $(CASES)/clocks/specification.rst
-	@$(call expect_failure,clocks,CHECK=clocks LEVEL=lane SPECIFICATION=$(CASES)/clocks/specification.rst \
-	  CHECK_RESULTS=$(CASES)/clocks DATABASE=$(CASE_LANE_DATABASE) $(CASE_ENV) $(CHECK_LAYOUT) checks/clocks.tcl,MISS  lane3)
+	@mkdir -p $(LAYOUT_CASE_DIR)/clocks
+	tclsh tests/cases/clock_budget_off.tcl doc/specification.rst $(LAYOUT_CASE_DIR)/clocks/specification.rst
+	@$(call layout_expect_failure,clocks,CHECK=clocks LEVEL=lane SPECIFICATION=$(LAYOUT_CASE_DIR)/clocks/specification.rst \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/clocks DATABASE=$(LAYOUT_CASE_LANE) $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/clocks.tcl,MISS  lane3)
 
 check-case-clock-slew:
-	@mkdir -p $(CASES)/clock_slew
-	SOURCE=$(CASE_LANE_DATABASE) TARGET=$(CASES)/clock_slew/due_lane.odb $(CHECK_LAYOUT) tests/cases/clock_slew_weak_buffer.tcl
-	@$(call expect_failure,clock_slew,CHECK=clock_slew LEVEL=lane DATABASE=$(CASES)/clock_slew/due_lane.odb \
-	  CHECK_RESULTS=$(CASES)/clock_slew $(CASE_ENV) $(CHECK_LAYOUT) checks/clock_slew.tcl,over .* limit 60.0 ps)
+	@mkdir -p $(LAYOUT_CASE_DIR)/clock_slew
+	SOURCE=$(LAYOUT_CASE_LANE) TARGET=$(LAYOUT_CASE_DIR)/clock_slew/due_lane.odb $(LAYOUT_TOOL) tests/cases/clock_slew_weak_buffer.tcl
+	@$(call layout_expect_failure,clock_slew,CHECK=clock_slew LEVEL=lane DATABASE=$(LAYOUT_CASE_DIR)/clock_slew/due_lane.odb \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/clock_slew $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/clock_slew.tcl,over .* limit 60.0 ps)
+
+check-case-utilization:
+	@mkdir -p $(LAYOUT_CASE_DIR)/utilization
+	SOURCE=$(LAYOUT_CASE_LANE) TARGET=$(LAYOUT_CASE_DIR)/utilization/due_lane.odb $(LAYOUT_TOOL) tests/cases/utilization_extra_cells.tcl
+	@$(call layout_expect_failure,utilization,CHECK=utilization LEVEL=lane DATABASE=$(LAYOUT_CASE_DIR)/utilization/due_lane.odb \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/utilization $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/utilization.tcl,MISS  due_lane utilization)
+
+check-case-channels:
+	@mkdir -p $(LAYOUT_CASE_DIR)/channels
+	SOURCE=$(LAYOUT_CASE_TOP) TARGET=$(LAYOUT_CASE_DIR)/channels/due_top.odb $(LAYOUT_TOOL) tests/cases/channels_lane_moved.tcl
+	@$(call layout_expect_failure,channels,CHECK=channels LEVEL=top DATABASE=$(LAYOUT_CASE_DIR)/channels/due_top.odb \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/channels $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/channels.tcl,MISS  channel u_lane3 to u_lane4)
+
+check-case-gating:
+	@mkdir -p $(LAYOUT_CASE_DIR)/gating
+	$(call layout_lane_figures,gating,top)
+	SOURCE=$(LAYOUT_CASE_TOP) TARGET=$(LAYOUT_CASE_DIR)/gating/due_top.odb $(LAYOUT_TOOL) tests/cases/gating_lane_gates_bypassed.tcl
+	@$(call layout_expect_failure,gating,CHECK=gating LEVEL=top DATABASE=$(LAYOUT_CASE_DIR)/gating/due_top.odb \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/gating $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/gating.tcl,MISS .* behind a regional or local gate)
+
+check-case-slvt:
+	@mkdir -p $(LAYOUT_CASE_DIR)/slvt
+	SOURCE=$(LAYOUT_CASE_LANE) TARGET=$(LAYOUT_CASE_DIR)/slvt/due_lane.odb $(LAYOUT_TOOL) tests/cases/slvt_swapped.tcl
+	@$(call layout_expect_failure,slvt,CHECK=slvt LEVEL=lane DATABASE=$(LAYOUT_CASE_DIR)/slvt/due_lane.odb \
+	  CHECK_RESULTS=$(LAYOUT_CASE_DIR)/slvt $(LAYOUT_CASE_ENV) $(LAYOUT_TOOL) checks/slvt.tcl,MISS .* SLVT of)
+
+check-case-ir:
+	@mkdir -p $(LAYOUT_CASE_DIR)/ir
+	tclsh tests/cases/ir_lane_drop_high.tcl $(LAYOUT_CASE_DIR)/ir
+	@$(call layout_expect_failure,ir,LEVEL=top IR_REPORTS=$(LAYOUT_CASE_DIR)/ir/*/report.json TOP_IR_REPORT=$(LAYOUT_CASE_DIR)/ir/top_ir.rpt \
+	  tclsh checks/ir.tcl,MISS  VSS lane)

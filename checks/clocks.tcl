@@ -157,6 +157,7 @@ if {$level eq "top"} {
   puts "check: lane's own insertion from its routed database and wires ($lane_file)"
 }
 set figures {}
+set worst {}
 foreach mode {func shift} {
   set_mode $mode
   set names [lmap clock [all_clocks] {get_name $clock}]
@@ -269,6 +270,11 @@ foreach mode {func shift} {
       }
       puts [format "check: %-10s %-8s %5d sinks, latency %6.1f / %6.1f / %6.1f ps (min / mean / max)" \
         $clock $scene $count $least $mean $most]
+      foreach {key value} [list insertion $insertion skew [expr {$most - $least}]] {
+        if {![dict exists $worst $kind $key] || $value > [dict get $worst $kind $key]} {
+          dict set worst $kind $key $value
+        }
+      }
       judge {$insertion <= [dict get $insertion_limits $kind]} \
         [format "%-26s %-3s insertion %6.1f ps%s, limit %d ps" $clock $corner $insertion $part [dict get $insertion_limits $kind]]
       if {[dict exists $skew_limits $kind]} {
@@ -315,4 +321,7 @@ set_mode func
 
 # Keep the figures for the top's flat timing
 write_figures clocks $figures
-verdict $failures "misses: $failures, each marked MISS above"
+set summary [lmap {kind values} $worst {
+  format "%s %.1f ps insertion, %.1f ps skew" $kind [dict get $values insertion] [dict get $values skew]
+}]
+verdict $failures "[join $summary {; }], worst over the corners; $failures misses"

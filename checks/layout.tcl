@@ -215,9 +215,10 @@ proc mode_scenes {mode corners} {
 }
 
 # List the cells above a clock pin, nearest first, up to the clock port
-# Each cell is left by the one input that carries a clock.
+# Each cell is left by the one input that carries a clock, and its library
+# cell is kept in master_of.
 proc cells_above {pin} {
-  global cells_above_net
+  global cells_above_net master_of
   set net [get_nets -of_objects $pin]
   set name [get_full_name $net]
   if {[info exists cells_above_net($name)]} {
@@ -238,6 +239,7 @@ proc cells_above {pin} {
   if {[llength $inputs] != 1} {
     cannot_run "[get_full_name $cell] has [llength $inputs] clock inputs on the way to the clock port"
   }
+  set master_of([get_full_name $cell]) [get_property [get_lib_cells -of_objects $cell] name]
   set cells [concat [list [get_full_name $cell]] [cells_above [lindex $inputs 0]]]
   set cells_above_net($name) $cells
   return $cells
