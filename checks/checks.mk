@@ -1,14 +1,14 @@
 # Layout checks of the project's own targets
 
 LEVEL ?= lane
-CHECK_THREADS ?= 2
+LAYOUT_THREADS ?= 2
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 LAYOUT_LEVEL = $(or $(filter lane top,$(LEVEL)),$(error LEVEL must be lane or top, not $(LEVEL)))
 LAYOUT_LANE_RESULTS = build/checks/lane
 LAYOUT_TOOL = $(or $(PNR),$(error PNR is not set: the make include in tools/ names the layout tool))
-LAYOUT_ENV = LEVEL=$(LAYOUT_LEVEL) CHECK_THREADS=$(CHECK_THREADS)
+LAYOUT_ENV = LEVEL=$(LAYOUT_LEVEL) CHECK_THREADS=$(LAYOUT_THREADS)
 LAYOUT_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 LAYOUT_CHECKS := check-clocks check-clock-slew check-utilization check-channels check-gating check-slvt
@@ -22,7 +22,7 @@ CHECK_TARGETS += check-layout-lane check-layout-top check-layout-cases
   $(LAYOUT_CHECKS) $(LAYOUT_CASES)
 
 # Run the checks on the layout tool's threads, pinned to this count
-$(LAYOUT_CHECKS) $(LAYOUT_CASES): private THREADS = $(CHECK_THREADS)
+$(LAYOUT_CHECKS) $(LAYOUT_CASES): private THREADS = $(LAYOUT_THREADS)
 
 # Every check of a level, each run even when one before it failed
 check-layout:
@@ -43,7 +43,7 @@ check-layout-top:
 # time, and may fail on its own limits: only its figures are needed here.
 layout_lane_figures = $(if $(filter top,$(2)),@mkdir -p $(LAYOUT_LANE_RESULTS); rm -f $(LAYOUT_LANE_RESULTS)/$(1).figures; \
   echo "check-$(1): measuring the lane for the top"; \
-  CHECK=$(1) LEVEL=lane CHECK_THREADS=$(CHECK_THREADS) CHECK_RESULTS=$(LAYOUT_LANE_RESULTS) \
+  CHECK=$(1) LEVEL=lane CHECK_THREADS=$(LAYOUT_THREADS) CHECK_RESULTS=$(LAYOUT_LANE_RESULTS) \
     DATABASE=build/lane/final/due_lane.odb PARASITICS=build/lane/final/due_lane_CORNER.spef \
     $(LAYOUT_TOOL) checks/$(1).tcl > $(LAYOUT_LANE_RESULTS)/$(1).log 2>&1; \
   grep '^check: \(PASS\|FAIL\)' $(LAYOUT_LANE_RESULTS)/$(1).log; \
@@ -92,7 +92,7 @@ check-ir:
 LAYOUT_CASE_DIR := build/checks/cases
 LAYOUT_CASE_LANE := build/lane/final/due_lane.odb
 LAYOUT_CASE_TOP := $(firstword $(wildcard build/top/final/due_top.odb) build/top/place.odb)
-LAYOUT_CASE_ENV = CHECK_THREADS=$(CHECK_THREADS) PARASITICS=build/lane/final/due_lane_CORNER.spef
+LAYOUT_CASE_ENV = CHECK_THREADS=$(LAYOUT_THREADS) PARASITICS=build/lane/final/due_lane_CORNER.spef
 
 # Run a check on a bad input and expect it to fail naming the fault
 # $(1) case, $(2) the check's command, $(3) the words of the expected miss
