@@ -53,6 +53,7 @@ read_modes $corners
 # A pin is on a tree when a clock reaches it as a clock: ports, buffers,
 # inverters, gates, multiplexers and the registers' and macros' clock pins.
 set worst_overall 0.0
+set worst_registers 0.0
 foreach mode {func shift} {
   set_mode $mode
   set pins {}
@@ -102,6 +103,7 @@ foreach mode {func shift} {
       }
     }
     set worst_overall [expr {max($worst_overall, [lindex $worst_register 0], [lindex $worst_tree 0])}]
+    set worst_registers [expr {max($worst_registers, [lindex $worst_register 0])}]
     foreach miss [lrange [lsort -real -decreasing -index 0 $over] 0 19] {
       lassign $miss slew name limit
       puts [format "check:   over  %6.1f ps at %s, limit %s" $slew $name $limit]
@@ -111,4 +113,5 @@ foreach mode {func shift} {
   }
 }
 set_mode func
-verdict $failures [format "clock tree slew at most %.1f ps anywhere, %d scenes with a pin over its limit" $worst_overall $failures]
+verdict $failures [format "registers' clock pins at most %.1f ps (limit %.0f ps), every tree pin at most %.1f ps; %d scenes with a pin over its limit" \
+  $worst_registers $register_limit $worst_overall $failures]
