@@ -51,7 +51,7 @@ layout_lane_figures = $(if $(filter top,$(2)),@mkdir -p $(LAYOUT_LANE_RESULTS); 
 
 # Run a check of the level, with a verdict line also where the session stopped
 layout_check = CHECK=$(1) $(LAYOUT_ENV) $(LAYOUT_TOOL) checks/$(1).tcl || \
-  { status=$$?; echo "check-$(1): FAIL at the $(LAYOUT_LEVEL), exit status $$status"; exit $$status; }
+  { status=$$?; echo "check: FAIL $(1) ($(LAYOUT_LEVEL)), exit status $$status"; exit $$status; }
 
 # Clock insertion, skew and the trunk budget, at SS and FF in both modes
 check-clocks:
@@ -84,7 +84,7 @@ check-slvt:
 # IR drop of each level against its share, and of both against the total
 check-ir:
 	LEVEL=$(LAYOUT_LEVEL) tclsh checks/ir.tcl || \
-	  { status=$$?; echo "check-ir: FAIL at the $(LAYOUT_LEVEL), exit status $$status"; exit $$status; }
+	  { status=$$?; echo "check: FAIL ir ($(LAYOUT_LEVEL)), exit status $$status"; exit $$status; }
 
 # Bad inputs on which each check must fail
 # Each case writes a bad copy under build/checks/cases and runs the check on
