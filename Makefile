@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 -include flow/top/top.mk
+include checks/checks.mk
+include checks/sim.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
@@ -206,6 +208,35 @@ early-top: build/top/synth/due_top.v
 lane-signoff-layout: $(LANE_FINAL).gds
 	$(SIGNOFF) signoff/due_lane.toml --only slack,electrical,clocks,placement,routing --out build/signoff/due_lane.layout
 
-# Stages not built yet
-views signoff:
-	@echo "$@: this stage is not built yet" >&2; exit 1
+# Hand-off views of each level, gathered in build/views
+# The lane gives LEF, Liberty at three corners, GDS, DEF, netlist, SPEF and its
+# constraints; the top gives the same without LEF and Liberty.
+VIEWS := build/views
+TOP_FINAL := build/top/final/due_top
+.PHONY: lane-handoff top-handoff
+views: lane-handoff top-handoff
+
+lane-handoff: lane-views
+	@mkdir -p $(VIEWS)/due_lane
+	cp $(LANE_FINAL).gds $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) \
+	  $(LANE)/abstract/due_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/due_lane_$(corner).lib) \
+	  constraints/due_lane.func.sdc constraints/due_lane.shift.sdc $(VIEWS)/due_lane/
+	@ls -l $(VIEWS)/due_lane
+
+top-handoff: $(TOP_FINAL).gds
+	@mkdir -p $(VIEWS)/due_top
+	cp $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
+	  constraints/due_top.func.sdc constraints/due_top.shift.sdc $(VIEWS)/due_top/
+	@ls -l $(VIEWS)/due_top
+
+# Whole sign-off: every level rebuilt to GDS, the sign-off command at the lane
+# and then at the top in both modes, and the project's own checks
+# Every step runs, and the target fails at the end if one of them failed.
+OWN_CHECKS ?= $(CHECK_TARGETS)
+signoff: views
+	@status=0; \
+	$(SIGNOFF) signoff/due_lane.toml || status=1; \
+	$(SIGNOFF) signoff/due_top.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	[ -n "$(OWN_CHECKS)" ] || { echo "signoff: no own checks are defined" >&2; status=1; }; \
+	exit $$status

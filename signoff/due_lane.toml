@@ -57,6 +57,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock and at the end of each chain"
 
+[[allow]]
+what = "unread_input"
+names = ["sched_data[61]", "sched_data[62]", "sched_data[63]"]
+reason = "reserved bits of the second schedule beat, always zero, kept so that both beats have the top's 64-bit width"
+
 # The testbench holds the block's SRAMs around the lane
 [[macro]]
 name = "fakeram_256x64"
