@@ -1,4 +1,4 @@
-include = "signoff/due_top.limits.toml"
+include = ["signoff/due_top.limits.toml", "signoff/due_top.crossings.toml"]
 design = "design.json"
 patience = 4
 

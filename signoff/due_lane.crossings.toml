@@ -1,0 +1,1 @@
+# Clock-domain and reset crossings of the lane
