@@ -28,7 +28,7 @@ scheme = "other"
 from = ["core_rst_n", "rx_rst_n"]
 to = ["u_receive.u_fifo.write_pointer", "u_receive.u_fifo.write_gray", "u_receive.u_fifo.write_ready", "u_receive.u_fifo.memory"]
 modes = ["func"]
-reason = "Either raw reset forces rx_axis_tready low from its first instant (section Resets of the document Interface), so it also gates the write enable of the receive FIFO and its pointer. At assertion a transfer in that rx_clk edge may be half taken, but tready then stays low and the write side's synchronized reset clears the pointers and write_ready within five rx_clk cycles. A word left half written is never read after the reset, and the read side, flushed by the same reset, reads at most the frame in flight, which the reset drops. At release write_ready is still held low by the synchronized reset, so the raw reset switches no enable."
+reason = "Either raw reset forces rx_axis_tready low from its first instant (section Resets of the document Interface), so it also gates the write enable of the receive FIFO and its pointer. At assertion a transfer in that rx_clk edge may be half taken, but tready then stays low and the write side's synchronized reset clears the pointers and write_ready within five rx_clk cycles. A word left half written is never read after the reset, and the read side, flushed by the same reset, reads at most the frame in flight, which the reset drops. At release write_ready is still held low by the synchronized reset, because every reset is longer than its synchronizer (section Resets of the document Interface), so the raw reset switches no enable then."
 
 [[crossing]]
 scheme = "other"
