@@ -26,12 +26,14 @@ case $level in
     netlists=${SCAN_NETLISTS:-build/lane/final/due_lane.v}
     top=${SCAN_TOP:-due_lane}
     clocks=${SCAN_CLOCKS:-core_clk rx_clk tx_clk}
-    models="" ;;
+    models=""
+    blocks="" ;;
   top)
     netlists=${SCAN_NETLISTS:-build/top/final/due_top.v build/lane/final/due_lane.v}
     top=${SCAN_TOP:-due_top}
     clocks=${SCAN_CLOCKS:-scan_clk}
-    models="tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv" ;;
+    models="tb/models/fakeram_256x64.sv tb/models/fakeram7_128x64.sv"
+    blocks=${SCAN_BLOCKS:-due_lane} ;;
   *)
     echo "usage: checks/scan_shift.sh lane|top" >&2
     exit 2 ;;
@@ -56,13 +58,22 @@ python3 checks/scan_chains.py --top "$top" --cells "$out/cells.sv" --out "$out" 
 
 # Build the bench
 # Every register starts from its own random value, so the flush has to clear
-# whatever the chains hold.
-echo "scan: building the bench on $threads threads"
+# whatever the chains hold. The lane is built once as a block of its own
+# where the top places it eight times, which keeps the top's build small.
+hierarchy=()
+if [ -n "$blocks" ]; then
+  printf '`verilator_config\n' > "$out/blocks.vlt"
+  for block in $blocks; do
+    printf 'hier_block -module "%s"\n' "$block" >> "$out/blocks.vlt"
+  done
+  hierarchy=(--hierarchical "$out/blocks.vlt")
+fi
+echo "scan: building the bench on $threads threads${blocks:+, $blocks built once}"
 rm -rf "$out/obj"
 start=$SECONDS
 timeout 5400 verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  --top-module scan_shift_tb -I"$out" "$out/cells.sv" $models "$out/netlist.v" checks/scan_shift_tb.sv \
-  -Mdir "$out/obj" -o scan_shift > "$out/build.log" 2>&1
+  "${hierarchy[@]}" --top-module scan_shift_tb -I"$out" "$out/cells.sv" $models "$out/netlist.v" \
+  checks/scan_shift_tb.sv -Mdir "$out/obj" -o scan_shift > "$out/build.log" 2>&1
 status=$?
 [ $status -eq 124 ] && fail "bench build timed out after $((SECONDS - start)) s"
 [ $status -ne 0 ] && { tail -20 "$out/build.log"; fail "bench build failed, see $out/build.log"; }

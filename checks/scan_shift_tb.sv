@@ -10,12 +10,15 @@ module scan_shift_tb;
   // Bits past each chain's length that are shifted out and compared
   localparam int MARGIN = 64;
 
-  bit          sent [CHAINS][$];
+  // Bits sent, one word a cycle with a bit a chain
+  logic [CHAINS-1:0] sent [$];
   int          length [CHAINS];
   bit          flushed [CHAINS];
   bit          inverting [CHAINS];
   int          compared [CHAINS];
   int          mismatches [CHAINS];
+  string       seen_bits [CHAINS];
+  string       expected_bits [CHAINS];
   logic [31:0] lfsr [CHAINS];
   int          unsteady;
   int          failures;
@@ -45,6 +48,7 @@ module scan_shift_tb;
     logic [CHAINS-1:0] value;
     int done;
     int cycle;
+    string how;
 
     $display("scan: %0d chains, flush of %0d cycles", CHAINS, BOUND);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -73,26 +77,31 @@ module scan_shift_tb;
     for (cycle = 0; cycle < 2 * BOUND + MARGIN && done < CHAINS; cycle++) begin
       for (int chain = 0; chain < CHAINS; chain++) begin
         value[chain] = cycle == 0 ? 1'b1 : next_bit(chain);
-        sent[chain].push_back(value[chain]);
       end
+      sent.push_back(value);
       shift_cycle(value, sample);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (length[chain] < 0) begin
           if (sample[chain] !== flushed[chain] && cycle < BOUND) begin
             length[chain] = cycle;
-            inverting[chain] = sample[chain] ^ sent[chain][0];
-            $display("scan: chain %0d shifts through %0d cycles, %0sinverting", chain, cycle,
-                     inverting[chain] ? "" : "not ");
+            inverting[chain] = sample[chain] ^ sent[0][chain];
+            how = "not inverting";
+            if (inverting[chain]) how = "inverting";
+            $display("scan: chain %0d shifts through %0d cycles, %s", chain, cycle, how);
           end else if (cycle == BOUND) begin
             $display("scan: chain %0d never passed the marker in %0d cycles", chain, BOUND);
             done++;
             failures++;
           end
         end else if (compared[chain] < length[chain] + MARGIN) begin
-          if (sample[chain] !== (sent[chain][cycle - length[chain]] ^ inverting[chain])) begin
+          if (compared[chain] < 48) begin
+            seen_bits[chain] = {seen_bits[chain], sample[chain] ? "1" : "0"};
+            expected_bits[chain] = {expected_bits[chain], (sent[cycle - length[chain]][chain] ^ inverting[chain]) ? "1" : "0"};
+          end
+          if (sample[chain] !== (sent[cycle - length[chain]][chain] ^ inverting[chain])) begin
             if (mismatches[chain] < 5) begin
               $display("scan: chain %0d bit %0d out as %b, sent as %b", chain, cycle - length[chain],
-                       sample[chain], sent[chain][cycle - length[chain]]);
+                       sample[chain], sent[cycle - length[chain]][chain]);
             end
             mismatches[chain]++;
           end
@@ -100,6 +109,10 @@ module scan_shift_tb;
           if (compared[chain] == length[chain] + MARGIN) begin
             $display("scan: chain %0d gave %0d pattern bits back, %0d wrong", chain, compared[chain],
                      mismatches[chain]);
+            if (mismatches[chain] > 0) begin
+              $display("scan: chain %0d first bits out      %s", chain, seen_bits[chain]);
+              $display("scan: chain %0d first bits expected %s", chain, expected_bits[chain]);
+            end
             done++;
           end
         end
