@@ -7,7 +7,12 @@ CASES_OUT := $(CHECK_OUT)/cases
 CASE_LANE_NETLIST := build/lane/final/due_lane.v
 
 .PHONY: check-scan-shift check-scan-shift-case check-fourstate check-fourstate-case \
-  check-flat-timing check-flat-timing-case
+  check-flat-timing check-flat-timing-case check-scan-shift-lane check-scan-shift-top \
+  check-flat-timing-lane check-flat-timing-top
+
+# Checks that make signoff runs, each at its own level
+CHECK_TARGETS += check-scan-shift-lane check-scan-shift-top check-fourstate \
+  check-flat-timing-lane check-flat-timing-top check-scan-shift-case check-fourstate-case check-flat-timing-case
 
 # Scan shift through every chain of a routed netlist
 # LEVEL=lane shifts the routed lane alone, LEVEL=top the routed top with the
@@ -17,6 +22,9 @@ SCAN_TABLE ?= checks/scan_flops_$(LEVEL).rst
 
 check-scan-shift:
 	SCAN_THREADS=$(CHECK_THREADS) SCAN_TABLE=$(SCAN_TABLE) bash checks/scan_shift.sh $(LEVEL)
+
+check-scan-shift-lane check-scan-shift-top: check-scan-shift-%:
+	SCAN_THREADS=$(CHECK_THREADS) SCAN_TABLE=checks/scan_flops_$*.rst bash checks/scan_shift.sh $*
 
 check-scan-shift-case:
 	bash tests/cases/scan_falling_flop.sh $(CASE_LANE_NETLIST) $(CASES_OUT)/scan/due_lane.v
@@ -54,10 +62,13 @@ FLAT_MODES ?= func shift
 FLAT_RUN = $(or $(PNR),$(error PNR is not set: the make include in tools/ names the layout tool))
 FLAT_CASE := $(CASES_OUT)/flat_timing
 
-check-flat-timing check-flat-timing-case: private THREADS = $(CHECK_THREADS)
+check-flat-timing check-flat-timing-lane check-flat-timing-top check-flat-timing-case: private THREADS = $(CHECK_THREADS)
 
 check-flat-timing:
 	FLAT_RUN="$(FLAT_RUN)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" bash checks/flat_timing.sh $(LEVEL)
+
+check-flat-timing-lane check-flat-timing-top: check-flat-timing-%:
+	FLAT_RUN="$(FLAT_RUN)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" bash checks/flat_timing.sh $*
 
 check-flat-timing-case:
 	bash tests/cases/flat_timing_short_period.sh $(FLAT_CASE)/due_lane.func.sdc
