@@ -205,7 +205,10 @@ reset is asserted the handshake outputs
 behind it (``rx{k}_axis_tready``, ``tx{k}_axis_tvalid``, and the AXI4-Lite
 ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid``) are low from
 the first instant, so no port accepts or offers a transfer while the logic
-behind it is in reset.
+behind it is in reset. A transfer in the clock edge at which a reset asserts
+may be taken or not, exactly as the peer may see it, but it is taken whole:
+a host access is executed with its own address and data or not at all, and a
+message's last word counts as sent or not.
 
 .. list-table::
    :header-rows: 1

@@ -88,3 +88,11 @@ reason = "levels of the transmit side that hold the core side of the transmit FI
 scheme = "qualified"
 from = ["u_tx_fifo.memory"]
 reason = "transmit FIFO words, written on core_clk and loaded on tx_clk only below the commit pointer that crossed through its synchronizer, so a word is stable for at least three tx_clk cycles before it is loaded"
+
+# Raw transmit reset on the count of messages sent
+[[crossing]]
+scheme = "other"
+from = ["tx_rst_n"]
+to = ["u_tx_fifo.sent_pulse"]
+modes = ["func"]
+reason = "tx_rst_n forces tx_axis_tvalid low from its first instant (section Resets of the document Interface), so the transfer of a message's last word in the asserting tx_clk edge is as ambiguous for this lane as for the MAC. One flop alone samples it, with a whole tx_clk period to settle before the count of messages sent and its Gray copy take it, so both bits of the count agree and either value is a true reading of that transfer."

@@ -24,3 +24,11 @@ to = ["u_lane_wake.gen_lane[*].u_valid_sync.stage"]
 stages = 3
 modes = ["func"]
 reason = "Each MAC's tvalid enters a three-stage synchronizer on core_clk only to hold the lane's clock gate open for 64 cycles after the MAC last offered a word (section Lane states of the document Interface), so a stopped lane still drains its receive FIFO."
+
+# Raw resets on the host port's handshakes
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+to = ["u_host.handshake"]
+modes = ["func"]
+reason = "Either reset forces the AXI4-Lite ready and valid outputs low from its first instant (section Resets of the document Interface), so a transfer in the asserting cfg_clk edge is as ambiguous for the port as for the host. One flop alone samples it, with a whole cfg_clk period to settle before the state, the ready and valid registers and the held access step on it, so an access is taken whole or not at all. The address and data are held from the bus, which keeps them until the transfer."
