@@ -69,7 +69,7 @@ set side [snap 4.8 $step_x]
 set channel 8.0
 set lane_pitch [snap [expr {$lane_w + $channel}] $step_x]
 set south [expr {floor(10.0 / $step_y) * $step_y}]
-set strip 28.0
+set strip 32.4
 set sram_row 46.0
 set north 5.0
 set die_w [expr {ceil((2 * $side + 7 * $lane_pitch + $lane_w) / $step_x) * $step_x}]
@@ -93,9 +93,13 @@ dict for {index inst} $macros(lane) {
   place_macro -macro_name [$inst getName] -location [list $x $lane_y] -orientation R0 -exact
 }
 
-# Place each descriptor SRAM over the west end of its lane
-# Its pins face east, towards the verdict unit in the rest of the column.
-set desc_y [snap [expr {$strip_y + ($strip - $desc_h) / 2}] $step_y]
+# Place each descriptor SRAM over the west end of its lane, at the top of the strip
+# Its pins face east, towards the verdict unit in the rest of the column. The
+# lane's north pins under the SRAM (cfg_*, time_now, sched_*) and the strip's
+# east to west wires then share one channel of about 8 um below the SRAM,
+# where two thin ones above and below it overflowed.
+set halo 1.0
+set desc_y [expr {floor(($row_y - $halo - $desc_h) / $step_y) * $step_y}]
 dict for {index inst} $macros(descriptor) {
   place_macro -macro_name [$inst getName] -location [list $lane_x($index) $desc_y] -orientation MY -exact
 }
@@ -141,7 +145,6 @@ foreach kind {lane capture schedule descriptor} {
 # Cut the rows and add taps
 # Row pieces under 10 um are dropped, so the lane channels and the gaps between bank
 # pairs carry wires only.
-set halo 1.0
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo -row_min_width 10
 
@@ -330,14 +333,33 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Place a gate's enable flop beside it, with the inverter that its QN needs
+# The flop stays in the leaf window of the tree, so only its wire to the gate
+# is short.
+proc place_enable {gate x y} {
+  set cells {}
+  set inst [[driver [$gate findITerm ENA]] getInst]
+  while {[regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+    set cells [linsert $cells 0 $inst]
+    set inst [[driver [$inst findITerm A]] getInst]
+  }
+  if {![[$inst getMaster] isSequential]} {
+    error "floorplan: [$gate getName] has no enable flop, but [$inst getName]"
+  }
+  set cells [linsert $cells 0 $inst]
+  foreach cell $cells {
+    place_cell $cell $x $y
+    set x [expr {$x + 2.0}]
+  }
+}
+
 # Place each lane gate above its lane's clock pin, with its enable flop beside it
 set row_above [expr {$strip_y + $halo + 0.3}]
 dict for {index lane} $macros(lane) {
   set gate [[driver [$lane findITerm core_clk]] getInst]
-  set enable [[driver [$gate findITerm ENA]] getInst]
   set x [lindex [pin_centre $lane core_clk] 0]
   place_cell $gate $x $row_above
-  place_cell $enable [expr {$x + 1.5}] $row_above
+  place_enable $gate [expr {$x + 2.0}] $row_above
   set gates($index) $gate
 }
 
@@ -347,15 +369,15 @@ set top_row [expr {$die_h - $core_margin - 1.0}]
 place_cell $root $centre $top_row
 set cfg_gate [[driver [$block findBTerm cfg_clk_out]] getInst]
 place_cell $cfg_gate [expr {$centre - 2.0}] $top_row
-place_cell [[driver [$cfg_gate findITerm ENA]] getInst] [expr {$centre - 4.0}] $top_row
+place_enable $cfg_gate [expr {$centre - 6.0}] $top_row
 
 # Place the two centre gates, capture in the SRAM row and banks at the top of the strip
 set capture_gate [[driver [[dict get $macros(capture) 0] findITerm clk]] getInst]
 place_cell $capture_gate [expr {$centre - 3.0}] [expr {$row_y + 1.0}]
-place_cell [[driver [$capture_gate findITerm ENA]] getInst] [expr {$centre - 5.0}] [expr {$row_y + 1.0}]
+place_enable $capture_gate [expr {$centre - 7.0}] [expr {$row_y + 1.0}]
 set bank_gate [[driver [[dict get $macros(descriptor) 0] findITerm clk]] getInst]
 place_cell $bank_gate [expr {$centre + 3.0}] [expr {$row_y - 1.0}]
-place_cell [[driver [$bank_gate findITerm ENA]] getInst] [expr {$centre + 5.0}] [expr {$row_y - 1.0}]
+place_enable $bank_gate [expr {$centre + 5.0}] [expr {$row_y - 1.0}]
 
 # Place the receive test muxes over their pins and the transmit mux at the centre
 set bottom_row [expr {$core_margin + 1.0}]

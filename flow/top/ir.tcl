@@ -4,7 +4,7 @@ set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 file mkdir $results/reports
 source [file dirname [info script]]/liberty.tcl
-read_db $results/place.odb
+read_db $results/repair.odb
 source [file dirname [info script]]/timing.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3

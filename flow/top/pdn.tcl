@@ -2,7 +2,7 @@
 
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
-read_db $results/floorplan.odb
+read_db $results/scan.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Give M8 and M9 their resistance
