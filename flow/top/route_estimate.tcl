@@ -4,12 +4,11 @@ set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 file mkdir $results/reports
 source [file dirname [info script]]/liberty.tcl
-read_db $results/place.odb
+read_db $results/repair.odb
 source [file dirname [info script]]/timing.tcl
 
-# Route on M2 to M7 with the platform's margin
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -guide_file $results/route.guide -congestion_report_file $results/reports/congestion.rpt -allow_congestion -verbose
+# Route on M2 to M7 with the reserve that the timing setup keeps
+global_route -guide_file $results/route.guide -congestion_report_file $results/reports/congestion.rpt -verbose
 
 # Count the wires across each lane column in the strip and the SRAM row
 # Each cut line stands at a lane's centre, and every net whose guide on a

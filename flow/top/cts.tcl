@@ -1,0 +1,224 @@
+# Top clock trunk, trees, timing and hold repair
+
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+file mkdir $results/reports
+set corners {SS FF}
+source [file dirname [info script]]/liberty.tcl
+read_db $results/repair.odb
+set ideal_latency 0
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/clocks.tcl
+
+# Estimate clock wires on their own layer
+# The platform prices clock wires at the lower layers' resistance; the trunk
+# and the trees are routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# Lay the trunk by script
+source [file dirname [info script]]/trunk.tcl
+
+# Take the SRAM clock pins off their gates' nets
+# The tree builder would put them on a macro tree of their own, clocked well
+# ahead of the registers beside them, so they get a branch of their own after
+# the registers' trees are built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  dict lappend srams [[$pin getNet] getName] $pin
+  $pin disconnect
+}
+puts "cts: [llength [concat {*}[dict values $srams]]] SRAM clock pins held off the tree builder"
+
+# Build the trees below the taps
+# The trunk and its nets are fixed, so the builder starts at the taps and the
+# regional gates and balances what lies below each.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_max_skew 30
+source tools/layout.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$clock_tree_options
+
+# Drive each lane's clock pin straight from its gate
+# The tree builder may hang the pin behind a buffer that it shares with the
+# strip registers, which would then take the strip's delay buffers too. The
+# gate stands beside the pin.
+foreach index {0 1 2 3 4 5 6 7} {
+  set lane_pin [[cell u_lane$index] findITerm core_clk]
+  set gate_net [[[lindex $lane_gates $index] findITerm GCLK] getNet]
+  if {[$lane_pin getNet] ne $gate_net} {
+    $lane_pin disconnect
+    $lane_pin connect $gate_net
+  }
+}
+
+# Give each gate's SRAMs a branch of their own
+# The branch runs from the gate's output along the SRAMs, west to east, and
+# is padded below to the arrival of the registers behind the same gate.
+set sram_branches {}
+dict for {net_name pins} $srams {
+  set net [$block findNet $net_name]
+  set gate NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {![regexp {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] -> region]} {
+    error "cts: SRAM clock net $net_name comes from no regional gate"
+  }
+  set pins [lsort -real -command {apply {{a b} {expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}}}} $pins]
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [pin_xy [$gate findITerm GCLK]] gate_x gate_y
+  set root [clock_buffer clock_sram_$region $trunk_master $gate_x [expr {$gate_y - 1.08}] $net]
+  set labels [lmap pin $pins {regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _}]
+  if {[llength $pins] == 1} {
+    move_pin [lindex $pins 0] $root
+  } else {
+    branch clock_sram_$region $root $y $pins $labels
+  }
+  lappend sram_branches $region [[cell clock_sram_$region] findITerm A] $pins
+  puts "cts: [llength $pins] SRAMs of the $region gate on a branch of their own"
+}
+detailed_placement
+
+# Route the design globally and time the tree on its routes
+# The constraints are read as sign-off reads them, with the port budgets on
+# the tree's arrivals. The wide trees of the bank regions come out 10 to 30 ps
+# later on their routes than on the placement's estimate, so the branches are
+# balanced on the routes.
+set ::clock_tree_built 1
+read_modes
+global_route
+estimate_parasitics -global_routing
+set lane_tables [lane_tables {SS FF}]
+set pins [clock_pins]
+report_regions $results/reports/cts_clocks_built.rpt $pins {SS FF} $lane_tables
+
+# Delay the early branches to the lanes' registers
+# The lanes' registers sit behind the longest branch and the lane's own tree.
+# The top's taps, the SRAM branches and the strip registers behind each lane
+# gate get buffers in front until their registers' mean arrival at SS reaches
+# the lanes'. cfg_clk keeps its registers under its insertion limit of 420 ps.
+# A buffer adds about 25 ps, so a branch stops within half of that.
+proc mean_arrival {pins clock} {
+  set times {}
+  foreach iterm [lrange $pins 0 199] {
+    set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock SS]
+    if {$time ne {}} { lappend times $time }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc pad_branch {label load_pins pins clock target} {
+  set step 0
+  while {1} {
+    set mean [mean_arrival $pins $clock]
+    if {$mean >= $target - 12.0 || $step >= 16} break
+    set net [[lindex $load_pins 0] getNet]
+    set loads [lmap iterm $load_pins {$iterm getInst}]
+    lassign [pin_xy [lindex $load_pins 0]] x y
+    global_route -start_incremental
+    $net setDoNotTouch 0
+    foreach load $loads { $load setDoNotTouch 0 }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+      -load_pins [lmap iterm $load_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location [list $x $y] -buffer_name clock_delay_${label}_$step -net_name clock_delay_${label}_$step
+    $net setDoNotTouch 1
+    foreach load $loads { $load setDoNotTouch 1 }
+    foreach iterm [[[lindex $load_pins 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr step
+  }
+  puts [format "cts: %s padded by %d buffers to a mean of %.1f ps at SS (target %.1f)" $label $step $mean $target]
+}
+set arrivals [region_arrivals $pins SS [dict get $lane_tables SS]]
+set lane_means [lmap index {0 1 2 3 4 5 6 7} {lindex [dict get $arrivals lane$index] 2}]
+set target [expr {[tcl::mathop::+ {*}$lane_means] / 8.0}]
+pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk $target
+# The bank regions are padded below their gates, so that their SRAM branches
+# keep their own time.
+foreach {region gate_name} {capture capture_gate bank bank_gate} {
+  set register_loads {}
+  foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} {
+      lappend register_loads $iterm
+    }
+  }
+  pad_branch $region $register_loads [dict get $pins $region] core_clk $target
+}
+pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk [expr {min($target, 400.0)}]
+# The SRAMs are clocked ahead of their registers, which spares hold cells at
+# their input pins and gives their slow outputs the time. Their inputs have
+# well over that much setup slack.
+set sram_lead 30.0
+foreach {region load_pin sram_pins} $sram_branches {
+  set registers [lmap iterm [dict get $pins $region] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  pad_branch sram_$region [list $load_pin] $sram_pins core_clk [expr {[mean_arrival $registers core_clk] - $sram_lead}]
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set strip_loads {}
+  foreach iterm [[[[lindex $lane_gates $index] findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "u_lane$index"} {
+      lappend strip_loads $iterm
+    }
+  }
+  pad_branch lane${index}_strip $strip_loads [dict get $pins lane${index}_strip] core_clk [lindex $lane_means $index]
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Report the balanced tree
+estimate_parasitics -global_routing
+set pins [clock_pins]
+report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
+
+# Repair setup at SS, then hold at both corners and in both modes
+# Hold repair may use the kit's delay cells, which the bar on the smallest
+# cells keeps from every other step. One of them stands for three or four
+# buffers, and most hold cells sit on scan links and at the lanes' and SRAMs'
+# pin edges, where the strip is short of room.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $hold_cells
+repair_design -slew_margin 10
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# Report the repaired timing
+set summary $results/reports/cts_summary.rpt
+set out [open $summary w]
+foreach scene {SS FF shift_SS shift_FF} {
+  puts $out "scene $scene"
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay min_max -group_path_count 1 -format end -digits 1]
+  puts $out $text
+}
+foreach check {report_wns report_tns {report_worst_slack -min} {report_tns -min}} {
+  with_output_to_variable text [concat $check -digits 1]
+  puts $out $text
+}
+close $out
+puts [read [open $summary]]
+report_budget_paths $results/reports/cts
+report_design_area
+
+write_db $results/cts.odb
+write_def $results/cts.def
+write_verilog $results/cts.v

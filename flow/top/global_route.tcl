@@ -1,0 +1,71 @@
+# Top global route and repair on its wires
+
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set corners {SS FF}
+source [file dirname [info script]]/liberty.tcl
+read_db $results/cts.odb
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/clocks.tcl
+
+# Route on M2 to M7 with the reserve that the timing setup keeps
+tee -file $reports/congestion_first.rpt { global_route -verbose }
+
+# Repair setup and hold on the routes' wires, then route the changes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 0
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 15
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+tee -file $reports/congestion.rpt { global_route -end_incremental -congestion_report_file $reports/congestion_edges.rpt -verbose }
+
+# Read the overflow from a congestion report
+# The last congestion table ends with the total over all layers.
+proc overflow {file} {
+  set report [read [open $file]]
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $report -> horizontal vertical total]} {
+    error "route: no congestion table in $file"
+  }
+  puts "route: overflow $total ($horizontal horizontal, $vertical vertical) in $file"
+  return $total
+}
+
+set total [overflow $reports/congestion.rpt]
+
+# Report the trees and the timing on the routes' wires
+estimate_parasitics -global_routing
+report_regions $reports/global_route_clocks.rpt [clock_pins] {SS FF} [lane_tables {SS FF}]
+set summary $reports/global_route_summary.rpt
+set out [open $summary w]
+foreach scene {SS FF shift_SS shift_FF} {
+  puts $out "scene $scene"
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay min_max -group_path_count 1 -format end -digits 1]
+  puts $out $text
+}
+foreach check {report_wns report_tns {report_worst_slack -min} {report_tns -min}} {
+  with_output_to_variable text [concat $check -digits 1]
+  puts $out $text
+}
+close $out
+puts [read [open $summary]]
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/global_route_setup_paths.rpt
+report_budget_paths $reports/global_route
+report_design_area
+
+write_db $results/global_route.odb
+write_def $results/global_route.def
+
+# Fail where an edge is over its tracks
+# The database and the reports above are written first, so that the
+# congestion can be read.
+if {$total > 0} {
+  error "route: global routing left $total edges over their tracks"
+}
