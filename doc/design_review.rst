@@ -35,14 +35,16 @@ First review
        the receive record is written.
      - ``verdicts``: headers at the window end, at the end of the grace and
        one tick later, a 273-PRB section across its window close, reuse with
-       the table full (fails on one receive-record check, listed in ``tb/pending``); unit bench of the match path
+       the table full, each checked in the verdict counters and the receive
+       records; unit bench of the match path
    * - R2
      - The schedule of 512 sections could not hold one frame of a single
        eAxC at 30 kHz, which has 280 symbols.
      - serious
      - The schedule describes a repeating period of whole slots, with ticks
        relative to the period start.
-     - ``schedule``: several periods with a full half (fails, listed in ``tb/pending``)
+     - ``schedule``: several periods of a full half of 256 sections over
+       eight lanes, every C-plane message and verdict checked
    * - R3
      - A swap of halves at the frame boundary came after the old half had
        already handed over sections of the next frame, so two entries with
@@ -51,7 +53,7 @@ First review
      - The swap takes effect when the reader wraps to the head of its list,
        and a status bit shows the active half.
      - ``schedule``: a swap at the largest advance, no section of the old
-       half after it, no key allocated twice (fails, listed in ``tb/pending``)
+       half after it, no key allocated twice
    * - R4
      - A symbol start minus an advance gave a 24-bit issue time that was
        never reached, a window past the frame end judged an on-time arrival
@@ -93,7 +95,9 @@ First review
        stopped by its gate.
      - ``resets`` and ``reset_min``: core reset alone in mid-traffic with the
        FIFOs partly full, the first access after it, each reset at its
-       minimum length in each cycle of a FIFO transfer (not written yet, listed in ``tb/pending``); unit benches of both lane FIFOs under each reset
+       minimum length in each cycle of a FIFO transfer, with the host
+       handshakes checked low in every cycle of a host or core reset; unit
+       benches of both lane FIFOs under each reset
    * - R8
      - In shift the ``cfg_clk`` flops ran at half ``scan_clk`` or not at
        all, flops with an asynchronous reset fell out of the chains, and
@@ -102,8 +106,9 @@ First review
      - ``cfg_clk`` comes from a gate whose test enable is ``scan_en``, state
        flops take synchronous resets, and ``scan_mode`` holds every reset
        inactive.
-     - scan shift simulation through every chain, with the non-scan flops
-       listed in its run record (planned)
+     - scan shift simulation through every chain (``checks/scan_shift.sh``),
+       with the lane's cells outside the chains listed in
+       ``checks/scan_flops_lane.rst``; no run record yet
    * - R9
      - Enable flops clocked at the trunk taps (about 200 ps) against lane
        flops at about 480 ps gave 280 ps of block-wide skew, and the
@@ -111,8 +116,9 @@ First review
      - serious
      - The enable flops and the ``cfg_clk`` toggle flop are clocked in the
        leaf window and placed beside their gates.
-     - skew script over every ``core_clk`` register, with each enable path's
-       slack against its own gate's arrival (planned)
+     - skew script over every ``core_clk`` register (``checks/clocks.tcl``);
+       each enable path's slack against its own gate's arrival is not
+       checked yet
    * - R10
      - With the kit's flop figures and the derate, a crossbar path from lane
        0 to the easternmost bank (about 400 um) needed 727 to 847 ps of the
@@ -180,8 +186,13 @@ and is fixed in the design as the document Interface now specifies.
      - The key's 12 time bits are subframe, slot and symbol, 4 bits each,
        larger IDs are malformed, and the register limits keep an entry's
        life under 10 ms.
-     - ``verdicts``: IDs over each limit; sections with one key a subframe
-       apart (planned)
+     - ``verdicts``: IDs one over each limit are malformed and the largest
+       that fit (subframe 9, slot 15, symbol 13) are judged. At a 900 us
+       advance, one key's sections in subframes 3 and 4 are both valid when
+       subframe 3's answer arrives. That answer is judged on time on its own
+       entry, subframe 4's answers early and then on time on the other, each
+       checked by entry number, counters and receive record. The tick count
+       is loaded forward over the idle time between issues.
    * - S2
      - A lane with a short advance held up the shared schedule reader, so
        the other lanes issued late.
@@ -189,33 +200,56 @@ and is fixed in the design as the document Interface now specifies.
      - The schedule is ordered by issue time, and the reader sends each
        section a short lead (``SCHED_LEAD``) ahead of its issue tick, which
        the lane waits for.
-     - ``schedule``: lanes with different advances, every section issued on
-       its tick (fails on lane 7, listed in ``tb/pending``)
+     - ``schedule``: advances from 300 to 1,140 ticks, lane 0 with four
+       sections a symbol that fill its queue, lane 7 with two and lane 3 with
+       one a tick after lane 0's four. Every C-plane message must start
+       within 40 ticks of its issue tick, or of the message before it on its
+       lane, and no section is skipped.
    * - S3
      - A stopped lane missed resets because its clock gate stayed closed.
      - serious
      - The gate is held open during every reset that reaches the lane and
        for 64 cycles after it.
-     - ``resets`` (not written yet) and ``stop``; the top's unit bench holds each lane gate open through every reset
+     - ``resets``: lane 6, stopped, idle and gated with its receive FIFO
+       pointers mid-range, takes ``rx_rst_n6`` alone and later ``core_rst_n``.
+       After each, a frame offered while stopped is taken whole and counted,
+       the restarted lane judges the next frame alone, and ``tready`` never
+       falls. ``stop`` sends frames to lanes with closed gates. The top's
+       unit bench holds each lane gate open through every reset.
    * - S4
      - Stopping a lane gave false ``MISSING`` verdicts for sections already
        issued.
      - serious
      - The ``DRAINING`` state, which keeps receiving and judging until no
        entry is valid.
-     - ``stop``: a stop with sections outstanding
+     - ``stop``: lane 4 stops with one section outstanding, reads
+       ``DRAINING`` with one valid entry, and the answer inside the window is
+       judged ``ON_TIME`` and credited in the receive record, with no
+       ``MISSING``
    * - S5
      - ``core_rst_n`` in mid-message joined two C-plane messages in one
        Ethernet frame.
      - serious
      - A message starts only when it is whole in the FIFO, and the transmit
        side finishes a message that it has started.
-     - ``resets`` (not written yet); the transmit FIFO's unit bench checks whole messages after a core reset alone in mid-message
+     - ``resets``: ``core_rst_n`` alone while lane 0's MAC holds ``tready``
+       low two words into a message and the core side of the transmit FIFO
+       is held full inside the fourth message behind it. The MAC then gets
+       the started message whole and every later frame is one issued
+       message. The transmit FIFO's unit bench checks whole messages after a
+       core reset alone in mid-message.
    * - S6
      - ``cfg_rst_n`` had no effect while ``core_rst_n`` stopped ``cfg_clk``.
      - serious
      - ``cfg_rst_n`` is also sampled on the free-running ``core_clk``, and
        the internal configuration reset is held until ``cfg_clk`` has run 16
        cycles.
-     - ``resets`` and ``reset_min``: ``cfg_rst_n`` inside ``core_rst_n``, at
-       minimum length and released in either order (not written yet); the top's unit bench applies ``cfg_rst_n`` alone and inside ``core_rst_n``
+     - At power-up both resets are released in one cycle (``reset_min``),
+       ``cfg_rst_n`` 40 cycles before ``core_rst_n`` (``host``) and 40 cycles
+       after it (``resets``). The host handshakes must stay low while either
+       reset is asserted, no response may come unasked, and every register
+       reads its reset value. ``resets`` and ``reset_min`` also assert both in
+       mid-traffic, at minimum length, released together and in random
+       order. These runs pass from zero, all-ones and random start states in
+       both simulators. The top's unit bench applies ``cfg_rst_n`` alone and
+       inside ``core_rst_n``.
