@@ -40,6 +40,15 @@ proc overflow {file} {
 
 set total [overflow $reports/congestion.rpt]
 
+# Route every net again where the repair left an overflow
+# The incremental pass reroutes only the nets that the repair touched, round
+# the hold buffers that it packs beside the descriptor SRAMs' pins. A full
+# pass spreads the other nets too.
+if {$total > 0} {
+  tee -file $reports/congestion.rpt { global_route -congestion_report_file $reports/congestion_edges.rpt -verbose }
+  set total [overflow $reports/congestion.rpt]
+}
+
 # Report the trees and the timing on the routes' wires
 estimate_parasitics -global_routing
 report_regions $reports/global_route_clocks.rpt [clock_pins] {SS FF} [lane_tables {SS FF}]

@@ -12,8 +12,19 @@ source [file dirname [info script]]/timing.tcl
 # alone and the tree is built here, as in the lane.
 set scan_enable_port scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
-set scan_enable_fanout 32
+set scan_enable_fanout 16
 source flow/scan_enable_tree.tcl
+
+# Strengthen the tree above its leaves
+# Its upper levels span the die, where the lane's span a lane, and the
+# buffers that suit the leaves left 440 ps of slew on those wires.
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_enable_([0-9]+)_[0-9]+(_buffer)?$} [$inst getName] -> level] && $level > 0} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
+    $inst setDoNotTouch 1
+  }
+}
 
 # Buffer every port that switches
 # buffer_ports leaves out the clocks, whose ports get the roots of their

@@ -24,11 +24,13 @@ proc pin_xy {iterm} {
 }
 
 # Put a buffer at a place on a net and return the net that it drives
+# The net is named apart from the buffer: a netlist reader may refuse a cell
+# and a wire of one name.
 # The buffer stands on the nearest row, and detailed placement takes it to
 # free sites beside that.
 proc clock_buffer {name master x y input} {
   set inst [odb::dbInst_create $::block $master $name]
-  set output [odb::dbNet_create $::block $name]
+  set output [odb::dbNet_create $::block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
