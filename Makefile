@@ -223,7 +223,7 @@ lane-handoff: lane-views
 	  constraints/due_lane.func.sdc constraints/due_lane.shift.sdc $(VIEWS)/due_lane/
 	@ls -l $(VIEWS)/due_lane
 
-top-handoff: $(TOP_FINAL).gds
+top-handoff: $(TOP_FINAL).gds signoff/due_top.sources.toml
 	@mkdir -p $(VIEWS)/due_top
 	cp $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
 	  constraints/due_top.func.sdc constraints/due_top.shift.sdc $(VIEWS)/due_top/

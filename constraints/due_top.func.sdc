@@ -87,9 +87,11 @@ set_output_delay {*}$outside -min 0 $tx_outputs
 # Raw resets
 # The resets are asynchronous and enter three-stage synchronizers in every
 # domain that uses them, in the top and in the lanes, so one core_clk period
-# bounds them and hold is not checked.
+# bounds them and hold is not checked. Their input delay is taken from the
+# clock's edge and not from its mean arrival, because no register launches
+# them: the bound then covers the wire from the pad to the first stage.
 set raw_resets [get_ports {core_rst_n cfg_rst_n tx_rst_n rx_rst_n*}]
-set_input_delay {*}[at_mean_arrival core_clk] 0 $raw_resets
+set_input_delay -clock core_clk 0 $raw_resets
 set_max_delay -ignore_clock_latency 813.8 -from $raw_resets
 set_false_path -hold -from $raw_resets
 
@@ -110,11 +112,10 @@ for {set port 0} {$port < 8} {incr port} {
 }
 
 # Scan ports
-# In this mode the tester holds scan_in static, so the inputs get a nominal
-# 100 ps; scan_out keeps the lanes' budget for the hop from the last lockup
-# latch.
+# In this mode the tester holds scan_in static and reads no scan_out, so both
+# get a nominal 100 ps.
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 100 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 250 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

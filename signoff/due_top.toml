@@ -1,4 +1,4 @@
-include = ["signoff/due_top.limits.toml", "signoff/due_top.crossings.toml"]
+include = ["signoff/due_top.limits.toml", "signoff/due_top.crossings.toml", "signoff/due_top.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -30,16 +30,26 @@ modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
-# Scan inputs are held static in functional mode; scan outputs keep the
-# lanes' hop budget
+# Scan inputs are held static and scan outputs unread in functional mode
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.25]
+output_ns = [0.0, 0.1]
 
 [[macro]]
 name = "due_lane"
 lef = "build/lane/abstract/due_lane.lef"
 gds = "build/lane/final/due_lane.gds"
 lib = { slow = "build/lane/abstract/due_lane_SS.lib", typical = "build/lane/abstract/due_lane_TT.lib", fast = "build/lane/abstract/due_lane_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's scan flops, its chains 4 and 5 and their lockup latches are put in after the floorplan, and the lanes' chains are joined through their hardened views"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock branch and at the end of each chain"

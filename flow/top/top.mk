@@ -21,7 +21,7 @@ $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUIL
   $(TOP_BUILD)/repair.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb \
   $(TOP_FINAL).odb $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/ir.rpt: private THREADS = $(TOP_THREADS)
 
-.PHONY: top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-final top-gds \
+.PHONY: top-sources top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-final top-gds \
   top-route-estimate top-ir top-images top-route-image
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -38,6 +38,7 @@ top-route-image: runs/top_routed.png
 top-route-estimate: $(TOP_BUILD)/reports/congestion.rpt
 top-ir: $(TOP_BUILD)/reports/ir.rpt
 top-images: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/repair.png
+top-sources: signoff/due_top.sources.toml
 
 $(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB)
 	@mkdir -p $(TOP_BUILD)
@@ -91,3 +92,10 @@ $(TOP_BUILD)/reports/ir.rpt: flow/top/ir.tcl flow/top/timing.tcl $(TOP_BUILD)/re
 
 $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
 	$(TOP_ENV) IMAGE_DEF=$(TOP_BUILD)/$*.def IMAGE_PNG=$@ $(TOP_IMAGE) flow/top/image.tcl > $(TOP_BUILD)/$*_image.log
+
+# Bump feed points for sign-off's drop analysis, kept beside its configuration
+# The power grid step writes them; the copy is committed so that sign-off
+# reads the same points from a clean checkout.
+signoff/due_top.sources.toml: $(TOP_BUILD)/pdn.odb
+	{ echo "# Generated: the top's bump feed points, copied from the floorplan's power grid step (make top-sources)"; \
+	  cat $(TOP_BUILD)/power/sources.toml; } > $@
