@@ -134,6 +134,36 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Bring the lanes' crossing exceptions to the top
+# The top's constraints see each lane as a block, so the exceptions between
+# its clocks inside the lanes stand only in the lane's constraints. Each one
+# that names a pair of clocks is applied again with the lane's rx_clk renamed
+# to every top rx_clk, which the lanes' pins map one to one.
+if {$level eq "top" && (![info exists ::env(FLAT_SDC)] || $::env(FLAT_SDC) eq "")} {
+  set lane_sdc constraints/due_lane.$mode.sdc
+  if {![file isfile $lane_sdc]} {
+    fail "missing $lane_sdc"
+  }
+  set handle [open $lane_sdc]
+  set applied 0
+  foreach line [split [read $handle] "\n"] {
+    if {![regexp {^set_(max_delay|false_path)\s.*-from \[get_clocks (\w+)\] -to \[get_clocks (\w+)\]\s*$} $line -> kind from to]} {
+      continue
+    }
+    foreach index {0 1 2 3 4 5 6 7} {
+      set command [string map [list {[get_clocks rx_clk]} "\[get_clocks rx_clk$index\]"] $line]
+      eval $command
+      incr applied
+      if {$command eq $line} break
+    }
+  }
+  close $handle
+  if {$mode eq "func" && $applied == 0} {
+    fail "no crossing exception between two clocks found in $lane_sdc"
+  }
+  puts "flat: $name: $applied crossing exceptions of the lanes applied from $lane_sdc"
+}
+
 # Report the worst endpoints and paths
 set prefix $out/${corner}_$mode
 report_checks -path_delay max -group_path_count $paths -format end -digits 1 > ${prefix}_setup_ends.rpt

@@ -7,7 +7,7 @@ set final $results/final
 file mkdir $reports $final
 set corners {SS FF}
 source [file dirname [info script]]/liberty.tcl
-read_db $results/route.odb
+read_db $results/eco.odb
 source [file dirname [info script]]/clocks.tcl
 
 # Check the cells once more

@@ -354,9 +354,15 @@ proc place_enable {gate x y} {
 }
 
 # Place each lane gate above its lane's clock pin, with its enable flop beside it
+# Each lane gate drives its lane's clock pin and the strip registers over the
+# lane, so it takes the kit's strongest gate, in LVT. Behind an ICGx4 the wire
+# down to the lane's pin left 65 ps of slew at lane 3's pin, over the 60 ps
+# allowed at a register's clock pin. The swap comes before placement, so
+# that the enable flop is placed clear of the wider cell.
 set row_above [expr {$strip_y + $halo + 0.3}]
 dict for {index lane} $macros(lane) {
   set gate [[driver [$lane findITerm core_clk]] getInst]
+  $gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
   set x [lindex [pin_centre $lane core_clk] 0]
   place_cell $gate $x $row_above
   place_enable $gate [expr {$x + 2.0}] $row_above

@@ -18,10 +18,10 @@ TOP_IMAGE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(TOP_THREADS)
 
 # Run the top's stages on their own thread count
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
-  $(TOP_BUILD)/repair.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb \
+  $(TOP_BUILD)/repair.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb \
   $(TOP_FINAL).odb $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/ir.rpt: private THREADS = $(TOP_THREADS)
 
-.PHONY: top-sources top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-final top-gds \
+.PHONY: top-sources top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-eco top-final top-gds \
   top-route-estimate top-ir top-images top-route-image
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -32,6 +32,7 @@ top-repair: $(TOP_BUILD)/repair.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_FINAL).odb
 top-gds: $(TOP_FINAL).gds
 top-route-image: runs/top_routed.png
@@ -68,9 +69,14 @@ $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_BUILD)/global_route.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/route.tcl > $(TOP_BUILD)/route.log
 	@grep '^route:' $(TOP_BUILD)/route.log
 
+# Setup and hold repair on the extracted routed wires, and their routing
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/timing.tcl $(TOP_BUILD)/route.odb
+	$(TOP_ENV) $(TOP_RUN) flow/top/eco.tcl > $(TOP_BUILD)/eco.log
+	@grep '^eco:' $(TOP_BUILD)/eco.log
+
 # Final database, DEF, netlist and SPEF at each corner, and the routed timing
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) &: \
-  flow/top/final.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/route.odb
+  flow/top/final.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/eco.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/final.tcl > $(TOP_BUILD)/final.log
 	@cat $(TOP_BUILD)/reports/final_clocks.rpt
 

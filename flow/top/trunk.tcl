@@ -107,14 +107,6 @@ set trunk_centre [clock_buffer clock_trunk_centre $trunk_master $centre $strip_c
 # The gate's early place keeps cfg_clk's insertion short.
 move_pin [$cfg_gate findITerm CLK] $trunk_root
 
-# Give the lane gates the drive of the trunk
-# Each lane gate drives its lane's clock pin and the strip registers over the
-# lane, and a stronger LVT gate takes about 20 ps off the lanes' branch, whose
-# registers are the latest of the block.
-foreach gate $lane_gates {
-  $gate swapMaster [$db findMaster ICGx4_ASAP7_75t_L]
-}
-
 # Branch east and west along the strip to the eight lane taps
 branch clock_trunk $trunk_centre $strip_centre [lmap gate $lane_gates {$gate findITerm CLK}] {lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7}
 foreach index {0 1 2 3 4 5 6 7} {

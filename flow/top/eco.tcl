@@ -1,0 +1,117 @@
+# Top timing ECO on the routed database
+
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+set eco $results/eco
+file mkdir $reports $eco
+set corners {SS FF}
+source [file dirname [info script]]/liberty.tcl
+read_db $results/route.odb
+set block [ord::get_db_block]
+
+# Extract the routed wires and time both modes on them
+# The router's wires are what the misses were found on, so the repair works
+# from them and not from the global route's estimate, which read the worst
+# setup path about 30 ps better.
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $eco/due_top.spef
+foreach corner $corners {
+  read_spef -corner $corner $eco/due_top.spef
+}
+set ::clock_tree_built 1
+source [file dirname [info script]]/timing.tcl
+foreach corner $corners {
+  read_spef -corner $corner $eco/due_top.spef
+  read_spef -corner shift_$corner $eco/due_top.spef
+}
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+# Record each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup, then hold, on the extracted wires
+# Setup is repaired first with a margin, by sizing and threshold swaps, then
+# hold with the kit's delay cells, whose margin keeps clear of what the
+# extraction of the new wires may add.
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 10
+set_dont_use $hold_cells
+
+# Legalize only the new and changed cells
+# Every cell that the repair left alone is locked, so that its wires stay.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: [llength $changed] cells added, resized or moved by the repair"
+
+# Take the wires off every net of a changed cell and route them again
+set nets {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $nets] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# Fill the rows again and route
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# Count what the router left against the rules
+set violations 0
+set drc [open $reports/eco_drc.rpt]
+while {[gets $drc line] >= 0} {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr violations
+  }
+}
+close $drc
+puts "eco: $violations violations left by the router"
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations"
+}
+
+write_db $results/eco.odb
