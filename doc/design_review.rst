@@ -106,9 +106,12 @@ First review
      - ``cfg_clk`` comes from a gate whose test enable is ``scan_en``, state
        flops take synchronous resets, and ``scan_mode`` holds every reset
        inactive.
-     - scan shift simulation through every chain (``checks/scan_shift.sh``),
-       with the lane's cells outside the chains listed in
-       ``checks/scan_flops_lane.rst``; no run record yet
+     - scan shift simulation through every chain of the routed netlists
+       (``make check-scan-shift-lane``, ``make check-scan-shift-top``): the
+       lane's four chains and the top's six chains shift every pattern bit
+       back, with every flop on a chain (``runs/signoff.rst``); the cells
+       outside the chains are listed in ``checks/scan_flops_lane.rst`` and
+       ``checks/scan_flops_top.rst``
    * - R9
      - Enable flops clocked at the trunk taps (about 200 ps) against lane
        flops at about 480 ps gave 280 ps of block-wide skew, and the
@@ -116,9 +119,10 @@ First review
      - serious
      - The enable flops and the ``cfg_clk`` toggle flop are clocked in the
        leaf window and placed beside their gates.
-     - skew script over every ``core_clk`` register (``checks/clocks.tcl``);
-       each enable path's slack against its own gate's arrival is not
-       checked yet
+     - skew script over every ``core_clk`` register (``make check-clocks``,
+       66 ps block-wide on the routed top, limit 100 ps); each enable path's
+       slack against its own gate's arrival is reported by the top's final
+       stage, 270 to 350 ps on the routed top (``runs/top_route.rst``)
    * - R10
      - With the kit's flop figures and the derate, a crossbar path from lane
        0 to the easternmost bank (about 400 um) needed 727 to 847 ps of the

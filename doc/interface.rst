@@ -86,7 +86,7 @@ Block ports
      - in
      - 16
      - ``cfg_clk``
-     - read address
+     - read address, byte address, bits [1:0] ignored
    * - ``s_axil_arvalid``, ``s_axil_arready``
      - in, out
      - 1

@@ -53,3 +53,8 @@ reason = "the top's scan flops, its chains 4 and 5 and their lockup latches are 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock branch and at the end of each chain"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wstrb[0]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "the host interface takes word addresses and writes whole words, so the byte-address bits and the byte strobes are ignored, as the interface's port table says"
