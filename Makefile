@@ -210,7 +210,7 @@ lane-signoff-layout: $(LANE_FINAL).gds
 
 # Hand-off views of each level, gathered in build/views
 # The lane gives LEF, Liberty at three corners, GDS, DEF, netlist, SPEF and its
-# constraints; the top gives the same without LEF and Liberty.
+# constraints, and the top the same with its own abstracts for the chip.
 VIEWS := build/views
 TOP_FINAL := build/top/final/due_top
 .PHONY: lane-handoff top-handoff
@@ -223,9 +223,10 @@ lane-handoff: lane-views
 	  constraints/due_lane.func.sdc constraints/due_lane.shift.sdc $(VIEWS)/due_lane/
 	@ls -l $(VIEWS)/due_lane
 
-top-handoff: $(TOP_FINAL).gds signoff/due_top.sources.toml
+top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
 	@mkdir -p $(VIEWS)/due_top
 	cp $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
+	  build/top/abstract/due_top.lef $(foreach corner,SS TT FF,build/top/abstract/due_top_$(corner).lib) \
 	  constraints/due_top.func.sdc constraints/due_top.shift.sdc $(VIEWS)/due_top/
 	@ls -l $(VIEWS)/due_top
 

@@ -19,9 +19,10 @@ TOP_IMAGE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(TOP_THREADS)
 # Run the top's stages on their own thread count
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
   $(TOP_BUILD)/repair.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb \
-  $(TOP_FINAL).odb $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/ir.rpt: private THREADS = $(TOP_THREADS)
+  $(TOP_FINAL).odb $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/ir.rpt \
+  $(foreach corner,SS TT FF,$(TOP_BUILD)/abstract/due_top_$(corner).lib): private THREADS = $(TOP_THREADS)
 
-.PHONY: top-sources top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-eco top-final top-gds \
+.PHONY: top-abstract top-sources top-floorplan top-scan top-pdn top-place top-repair top-cts top-global-route top-route top-eco top-final top-gds \
   top-route-estimate top-ir top-images top-route-image
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
@@ -105,3 +106,13 @@ $(TOP_BUILD)/%.png: $(TOP_BUILD)/%.odb flow/top/image.tcl
 signoff/due_top.sources.toml: $(TOP_BUILD)/pdn.odb
 	{ echo "# Generated: the top's bump feed points, copied from the floorplan's power grid step (make top-sources)"; \
 	  cat $(TOP_BUILD)/power/sources.toml; } > $@
+
+# Abstracts of the routed top for the chip: LEF, and Liberty at each corner
+# in a session of its own
+top-abstract: $(TOP_BUILD)/abstract/due_top.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/abstract/due_top_$(corner).lib)
+
+$(TOP_BUILD)/abstract/due_top.lef: $(TOP_BUILD)/abstract/due_top_SS.lib
+
+$(TOP_BUILD)/abstract/due_top_%.lib: flow/top/abstract.tcl flow/top/liberty.tcl $(TOP_FINAL).odb $(TOP_FINAL)_%.spef
+	CORNER=$* $(TOP_ENV) $(TOP_RUN) flow/top/abstract.tcl > $(TOP_BUILD)/abstract_$*.log
+	@grep '^abstract:' $(TOP_BUILD)/abstract_$*.log
