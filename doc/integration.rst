@@ -2,8 +2,8 @@ Integration
 ===========
 
 Incahuasi-DUE is delivered as one hard block, ``due_top``, which contains its
-eight lane partitions and its 20 SRAMs. You place it as a macro of about
-425 x 270 um, with the chip's power bumps directly above it. Its ports,
+eight lane partitions and its 20 SRAMs. You place it as a macro of
+468.288 x 289.440 um, with the chip's power bumps directly above it. Its ports,
 resets and registers are specified in the document Interface, and its
 clocking, floorplan and budgets in the document Specification. This page
 gives what you need to place, connect, time and test the block in the chip.
@@ -11,8 +11,8 @@ gives what you need to place, connect, time and test the block in the chip.
 What you get
 ------------
 
-The Makefile builds every view from a clean checkout. None of them has been
-built from a routed database yet.
+The Makefile builds every view from a clean checkout (``make views``, into
+``build/views``), each from the routed database of its level.
 
 .. list-table::
    :header-rows: 1
@@ -28,23 +28,26 @@ built from a routed database yet.
      -
    * - Liberty, from the final layout
      - ``due_lane``, ``due_top``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
    * - Verilog netlist, final, with scan
      - ``due_lane``, ``due_top``
      -
    * - SPEF
      - ``due_lane``, ``due_top``
-     - maximum RC at SS, minimum RC at FF
+     - one file a corner, from the kit's single set of extraction rules
    * - SDC
      - ``due_lane``, ``due_top``
      - ``func`` and ``shift``
-   * - trunk budget table, with routed arrivals
+   * - clock tree budget table, and the routed arrivals against it
      - ``due_top``
-     - ``func``
+     - ``func``, SS and FF
 
-The trunk budget table stands in the section Clock trunk and gates of the
-document Specification. Its estimate is replaced by the routed arrivals at
-tape-in review. The SRAM views are the kit's fakeram abstracts, so every
+The budget table stands in the section Clock tree budget of the document
+Specification, and ``make check-clocks`` compares the routed arrivals with
+it. On the routed top they miss it by more than the 20 ps allowed at the
+gates, the lanes' clock pins and the early end of the register windows,
+while insertion and skew stay within their limits (``runs/top_route.rst``).
+The SRAM views are the kit's fakeram abstracts, so every
 timing figure that involves an SRAM is an estimate, and the chip must use
 real memories' views before sign-off.
 
@@ -138,9 +141,9 @@ Scan
 The block has six scan chains, stitched by location after placement. Chains
 0 to 3 enter at the west edge, run through all eight lanes from west to east
 and leave at the east edge. Chains 4 and 5 run through the top's own flops
-and enter and leave the same way in the strip. The chain lengths are known
-only after stitching and are given in the run record of the first routed
-block.
+and enter and leave the same way in the strip. On the routed block, chains 0 to 3
+are 18,136 to 18,144 flops long and chains 4 and 5 are 4,162 each, 80,892
+flops in all.
 
 .. list-table::
    :header-rows: 1
