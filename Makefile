@@ -233,11 +233,14 @@ top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at the lane
 # and then at the top in both modes, and the project's own checks
 # Every step runs, and the target fails at the end if one of them failed.
+# Each run records its figures in runs/signoff.csv, which is committed.
+# SIGNOFF_LEVELS names the levels to run, the lane before the top, whose
+# levels check reads the lane's report.
 OWN_CHECKS ?= $(CHECK_TARGETS)
+SIGNOFF_LEVELS ?= lane top
 signoff: views
 	@status=0; \
-	$(SIGNOFF) signoff/due_lane.toml || status=1; \
-	$(SIGNOFF) signoff/due_top.toml || status=1; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) signoff/due_$$level.toml --record || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	[ -n "$(OWN_CHECKS)" ] || { echo "signoff: no own checks are defined" >&2; status=1; }; \
 	exit $$status
