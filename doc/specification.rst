@@ -854,22 +854,37 @@ as ``FIGURE name value``. Each run is selected by ``+test=NAME``.
      - 2
    * - ``cycles_per_header``
      - ``capacity``
-     - As above, with sections of one PRB. For every header the testbench
-       takes the cycle in which its verdict is on the lane's ``verdict_*``
-       port, less its arrival tick and less the four stages before the port,
-       and prints the largest value.
-     - 1
+     - As above, with sections of one PRB (34 bytes). The testbench divides
+       the core cycles of the measured window by the headers that the lane
+       accepted in it.
+     - 1 at the matcher; the run fails above the port's 2.125, plus 3%
 
 The workload run also records the switching activity that the power estimate
 uses.
 
 Note that the port cannot bring one header every cycle. A section is at
 least 34 bytes and the FIFO gives 16 bytes a cycle, so headers arrive at most
-once every 2.125 cycles. The figure ``cycles_per_header`` therefore shows
-that no header waits at the matcher, which is what one header a cycle
-requires at the rate that the port can deliver.
+once every 2.125 cycles. A ``cycles_per_header`` at that limit therefore shows
+that the matcher never holds the FIFO back at the rate that the port can
+deliver. It does not show the matcher's own rate of one header a cycle,
+which no run measures directly.
 
-None of these figures has been measured yet.
+The lane's sign-off run measured 200 Gb/s, 8 cycles, 2.008 cycles a PRB and
+2.15 cycles a header (``runs/signoff.rst``).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``bf1b35a``. From then on the testbench,
+constraints and layout may change, and an RTL change needs a failing test or
+a report as its reason. At the freeze the lane has 26,240 cells and 9,071
+registers after synthesis, with ``MATCH_ENTRIES`` at 16, and 34,128 placed
+instances once routed. The top has 23,324 cells and 8,324 registers after
+synthesis, with its 20 SRAMs. The routed lane's outline is 50.22 x
+196.56 um and the die is 468.288 x 289.440 um, larger than the first
+estimate in the section Floorplan, because the floorplan sizes the lane
+from the synthesized netlist's own cell area, times 1.15 and at 62%. Coverage runs in CI from the
+freeze on.
 
 Targets
 -------

@@ -1,0 +1,102 @@
+Sign-off runs
+=============
+
+This record holds the whole sign-off runs of both levels, made by ``make
+signoff`` with the installed sign-off command (version 1.6d) on eight
+threads. Each run judges the routed level in the ``func`` and ``shift``
+modes at SS, TT and FF, its bench in Verilator, its gate-level simulations,
+coverage and mutants. The lines quoted below are from each run's output;
+the whole reports stay in ``build/signoff``.
+
+Lane
+----
+
+The lane's run was made at commit ``4d8e5e4`` on the routed lane of the RTL
+of commit ``bf1b35a``. It took 2 hours 6 minutes, most of it in the bench,
+gate-level and mutant builds, which shared the machine with other work.
+
+::
+
+    SIGNOFF FAIL due_lane (not signed off): 24 passed; failed: coverage, record; open: mutants
+    PASS  gatesim      20 of 20 items passed, 7259 s
+    OPEN  mutants      1 of 2 items passed, 7497 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+    FAIL  coverage     3 of 4 items passed, 6114 s
+            fail pending/*: nothing fails under the pending row due_*:coverage: remove the row
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for due_lane: run once with --record, and commit it
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS, ``func``
+     - +31.3 ps
+   * - Hold slack, worst over the corners and modes
+     - +9.7 ps (FF, ``shift``); +15.8 ps in ``func`` at FF
+   * - Clock latency, skew figure, slew
+     - 188 ps, 101 ps, 26.4 ps; the check judges the port registers' skew
+       and every pin's slew, and passes (the project's own check reads
+       21.8 ps of ``core_clk`` skew inside the lane)
+   * - Cells after synthesis, placed, registers
+     - 26,240, 34,128, 9,071
+   * - Outline, utilization
+     - 50.22 x 196.56 um, 61.6%
+   * - Power, workload at TT
+     - 7.75 mW (clock 3.34 mW, leakage 0.02 mW)
+   * - Static drop, each rail
+     - 0.32% (limit 0.5%)
+   * - Router violations, DRC, LVS
+     - 0, 0 judged markers on 36 of 120 windows, 0 opens and 0 shorts
+   * - Coverage, lines and branches
+     - 98.8% and 97.7% (at least 90%)
+   * - Mutants, all modules and control logic
+     - 23 of 30 (76.7%, at least 85%) and 17 of 20 (85%, at least 70%)
+   * - Bench figures
+     - 200 Gb/s, 8 cycles of verdict latency, 2.008 cycles a PRB, 2.15
+       cycles a header
+
+Two of the three failures are in the records, not the design. Coverage
+passed both bars, and the check failed only because the pending list still
+held a row for it, which has since been removed. The record check failed
+because the run was made without ``--record``, so ``runs/signoff.csv`` had
+no row for the lane. ``make signoff`` now passes ``--record``.
+
+The gate-level simulations pass from every start on both netlists. An
+earlier run of this check, on the testbench before its state was
+initialised, failed every run in its first nanoseconds with handshakes
+sampled high in reset. That was the testbench's own state from a random
+start, and the testbench fix of that commit cured it.
+
+The lane's own draw of mutants left these survivors in the draw over all
+modules. Each needs a better test, and none has one yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+   * - 5
+     - descriptor port, bit 60 of the descriptor word stuck at 0
+   * - 6
+     - lane registers, a counter's reset condition stuck at 1
+   * - 10
+     - receive FIFO, the core reset synchronizer's ``scan_mode`` gating
+       stuck at 0
+   * - 16
+     - receive path, ``fifo_empty`` stuck at 1 in the idle flag
+   * - 18
+     - match entries, entry 4's valid bit stuck at 1 on retirement
+   * - 25
+     - match entries, a bit of the update index compare inverted
+   * - 30
+     - parser, ``read_abort`` inverted in the word position's step
+
+The top's draw, which also covers the lane's modules, caught 22 of 30 and 13
+of 20 at commit ``2e0f0db``. Its survivors are in the receive FIFO's read
+select, the match entries' update and owner selects, the lane registers'
+answer valid reset, a verdict unit's request, the lane wake's hold count,
+an ``rx_rst_n`` synchronizer, the time base's frame position reset, the
+clock root's capture linger, the parser's PRB count, the lane state's core
+reset and the schedule reader's load state.
