@@ -28,7 +28,8 @@ Figures
    * - Die
      - 468.288 x 289.440 um, 72% of the core with the macros
    * - Placed instances, top and eight lanes
-     - 310,364 logic instances and 130,197 fill, decap and tap cells
+     - 311,127 (38,103 in the top with its 28 macros counted apart, 34,128
+       in each lane), besides 381,364 fill, decap and tap cells
    * - Global route, M2 to M7
      - 0 edges over their tracks
    * - Detailed route
@@ -76,6 +77,12 @@ Decisions
      - -6.6 ps setup at SS on ``u_bridge.lane[1]``, a ``cfg_clk`` to
        ``core_clk`` path behind four hold cells
      - +10.7 ps setup, +13.7 ps hold, 0 router violations
+
+The placed total is 40% over the plan's 223,000 instances. Synthesis gives
+the lane its planned 26,240 cells, and the layout adds 5,675 hold cells, 194
+clock buffers and 1,504 repair buffers to each lane. Of the hold cells' chains,
+4,512 end at a scan flop's scan input, so the shift mode's hold on the scan
+links takes most of them. The count has not been brought down.
 
 The global route estimate read the bridge path 29 ps better than the
 extracted wires did, which is why the last miss was found only after
