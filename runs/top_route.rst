@@ -81,7 +81,7 @@ Decisions
 The placed total is 40% over the plan's 223,000 instances. Synthesis gives
 the lane its planned 26,240 cells, and the layout adds 5,675 hold cells, 194
 clock buffers and 1,504 repair buffers to each lane. Of the hold cells' chains,
-4,512 end at a scan flop's scan input, so the shift mode's hold on the scan
+4,512 end at a scan flop's scan input, so hold on the scan
 links takes most of them. The count has not been brought down.
 
 The global route estimate read the bridge path 29 ps better than the
