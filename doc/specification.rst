@@ -889,9 +889,9 @@ freeze on.
 Targets
 -------
 
-The targets hold at the corners given at the head of this page. No run has
-measured any of them yet, so the last column says "not yet run" until one
-has.
+The targets hold at the corners given at the head of this page. The last
+column gives the routed result of the runs recorded in ``runs/``, on the RTL
+of the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -903,87 +903,87 @@ has.
    * - lane utilization
      - 62% of the final placed cells
      - ``make check-utilization``
-     - not yet run
+     - 61.6% (routed lane)
    * - channels between lanes
      - at most 10 um
      - ``make check-channels``
-     - not yet run
+     - 8.1 um
    * - setup uncertainty
      - 25 ps ``core_clk``, 50 ps ``cfg_clk``, 75 ps ``rx_clk`` and ``tx_clk``,
        100 ps ``scan_clk``
      - sign-off sdc check
-     - not yet run
+     - met at both levels
    * - hold uncertainty
      - 10 ps on every clock
      - sign-off sdc check
-     - not yet run
+     - met at both levels
    * - MAC receive
      - inputs valid 1,150 ps after ``rx_clk``, and ``tready`` required
        1,150 ps before it
      - sign-off sdc and slack checks
-     - not yet run
+     - met at both levels
    * - MAC transmit
      - outputs required 1,150 ps before ``tx_clk``, and ``tready`` valid
        1,150 ps after it
      - sign-off sdc and slack checks
-     - not yet run
+     - met at both levels
    * - AXI4-Lite
      - 895 ps in and out
      - sign-off sdc and slack checks
-     - not yet run
+     - met
    * - ``frame_sync``
      - 325 ps
      - sign-off sdc and slack checks
-     - not yet run
+     - met
    * - ``core_clk`` insertion
      - at most 595 ps to any flop or SRAM pin
      - ``make check-clocks``
-     - not yet run
+     - 472 ps
    * - ``core_clk`` skew
      - at most 100 ps block-wide, 80 ps within a lane or top region
      - ``make check-clocks``
-     - not yet run
+     - 66 ps block-wide, at most 63 ps in a region, 22 ps in a lane
    * - ``cfg_clk`` insertion
      - at most 420 ps
      - ``make check-clocks``
-     - not yet run
+     - 399 ps
    * - ``rx_clk`` and ``tx_clk`` insertion
      - at most 595 ps
      - ``make check-clocks``
-     - not yet run
+     - 211 ps and 300 ps
    * - ``rx_clk`` and ``tx_clk`` skew
      - at most 80 ps for each ``rx_clk``, 100 ps for ``tx_clk``
      - ``make check-clocks``
-     - not yet run
+     - 2.5 ps and 8.6 ps
    * - routed trunk arrivals
      - within 20 ps of the trunk budget
      - ``make check-clocks``
-     - not yet run
+     - missed: gates at 162 to 250 ps against 200, lane pins at 272 to 276 ps against 250, register windows from 405 ps against 450
    * - regional enable paths
      - one cycle, setup met against the gate's own arrival
      - skew script
-     - not yet run
+     - met, 270 to 350 ps of slack
    * - gated ``core_clk`` flops
      - at least 90% behind a regional or local gate
      - ``make check-gating``, at the top
-     - not yet run
+     - 99.3%
    * - SLVT cells
      - at most 25% of instances
      - ``make check-slvt``
-     - not yet run
+     - 2.3%
    * - IR drop
      - at most 2% per rail, SRAMs at 2.5 mW
      - sign-off ir check at both levels, ``make check-ir`` for their sum
-     - not yet run
+     - see the record ``runs/signoff.rst``
    * - receive throughput
      - ``rx_gbps`` at least 199
      - testbench, ``workload``
-     - not yet run
+     - 200
    * - verdict latency, from a header's last word leaving the receive FIFO
      - ``verdict_latency_cycles`` at most 10
      - testbench, ``workload``
-     - not yet run
+     - 8
    * - lane capacity
      - ``cycles_per_prb`` 2, ``cycles_per_header`` 1
      - testbench, ``capacity``
-     - not yet run
+     - 2.008 cycles a PRB, 2.15 a header (the port's limit is 2.125)
