@@ -5,7 +5,8 @@ Each row is one run that decided something. Setup figures are at SS
 (0.63 V, 100 C) with the 5% derate and the constraints' uncertainty; hold is
 the worst over SS and FF. "Ideal" marks timing with ideal clocks, before the
 clock tree. Overflow is that of global routing, in tracks. The DRC count is
-the router's own; the kit's DRC deck has not been run. Every figure that
+the router's own; the sign-off runs add the kit's deck on a third of each
+level's windows (``signoff.rst``). Every figure that
 rests on the fakeram views is an estimate, because they have typical timing
 only. The record of each run is named in the last column.
 
@@ -111,6 +112,51 @@ only. The record of each run is named in the last column.
      - not run
      -
      - ``top_placement.rst``
+   * - lane, routed and extracted, sign-off run
+     - bf1b35a
+     - +31.3
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,850 um2 of cells, 61.6%
+     - ``signoff.rst``
+   * - top, global route, routed lane's abstracts
+     - bf1b35a
+     - +22.5
+     - 0
+     - +14.4
+     - 0 (1 before a full second pass)
+     - not run
+     - 96,395 um2 with macros, 72%
+     - ``top_route.rst``
+   * - top, routed before the ECO stage
+     - bf1b35a
+     - -6.6
+     - -6.6
+     - +9.5
+     - 0
+     - 0
+     - 96,441 um2 with macros, 72%
+     - ``top_route.rst``
+   * - top, routed after the ECO stage, flow's extraction
+     - bf1b35a
+     - +10.7
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 783 hold cells added
+     - ``top_route.rst``
+   * - top, sign-off run
+     - bf1b35a
+     - +23.4
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 5,996 um2 of the top's own cells
+     - ``signoff.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
