@@ -1,4 +1,4 @@
-include = ["signoff/due_lane.limits.toml", "signoff/due_lane.crossings.toml"]
+include = ["signoff/due_lane.limits.toml", "signoff/due_lane.crossings.toml", "signoff/due_lane.coverage.toml"]
 design = "designs/due_lane.json"
 patience = 2
 

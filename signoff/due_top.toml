@@ -1,4 +1,4 @@
-include = ["signoff/due_top.limits.toml", "signoff/due_top.crossings.toml"]
+include = ["signoff/due_top.limits.toml", "signoff/due_top.crossings.toml", "signoff/due_lane.coverage.toml", "signoff/due_top.coverage.toml"]
 design = "design.json"
 patience = 4
 
