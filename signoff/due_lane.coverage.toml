@@ -10,4 +10,4 @@ reason = "Both PRB slots are never full together. A read that can end an item is
 [[coverage.exclude]]
 module = "due_lane_tx_fifo"
 text = ["end else if (write_reset && write_open) begin"]
-reason = "write_open is set only inside a message, and the C-plane generator holds write_valid high from a message's first word until its last is taken, so a transmit reset that reaches the write side there takes the discard arm above it. The only other source of write_reset without discard is the finish request of a core reset, which comes at least three tx_clk cycles after core_rst, and core_rst has already cleared write_open and blocks every write until then."
+reason = "write_open is set only inside a message, and the C-plane generator holds write_valid high from a message's first word until its last is taken, so a transmit reset that reaches the write side there takes the discard arm above it. The only other source of write_reset without discard is the finish request of a core reset, which reaches the write side through three tx_clk and three core_clk stages, later than the lane's core_rst (five core_clk stages). By then core_rst has cleared write_open, and no write is taken until the request ends."
