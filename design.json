@@ -177,7 +177,8 @@
       "+test=resets",
       "+test=reset_min",
       "+test=capture",
-      "+test=host"
+      "+test=host",
+      "+test=records"
     ]
   },
   "spec": "doc/interface.rst",
