@@ -99,7 +99,8 @@
       "+test=reset_min",
       "+test=capture",
       "+test=host",
-      "+test=corners"
+      "+test=corners",
+      "+test=records"
     ]
   },
   "spec": "doc/interface.rst",
