@@ -177,7 +177,9 @@
       "+test=resets",
       "+test=reset_min",
       "+test=capture",
-      "+test=host"
+      "+test=host",
+      "+test=corners",
+      "+test=records"
     ]
   },
   "spec": "doc/interface.rst",
