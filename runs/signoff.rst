@@ -70,7 +70,8 @@ sampled high in reset. That was the testbench's own state from a random
 start, and the testbench fix of that commit cured it.
 
 The lane's own draw of mutants left these survivors in the draw over all
-modules. Each needs a better test, and none has one yet:
+modules. The section Testbench after the runs says which of them the later
+tests catch:
 
 .. list-table::
    :header-rows: 1
@@ -94,9 +95,76 @@ modules. Each needs a better test, and none has one yet:
      - parser, ``read_abort`` inverted in the word position's step
 
 The top's draw, which also covers the lane's modules, caught 22 of 30 and 13
-of 20 at commit ``2e0f0db``. Its survivors are in the receive FIFO's read
+of 20 at commit ``2e0f0db`` and again in the top's run below. Its survivors
+then were in the receive FIFO's read
 select, the match entries' update and owner selects, the lane registers'
 answer valid reset, a verdict unit's request, the lane wake's hold count,
 an ``rx_rst_n`` synchronizer, the time base's frame position reset, the
 clock root's capture linger, the parser's PRB count, the lane state's core
 reset and the schedule reader's load state.
+
+Top
+---
+
+The top's run was made at commit ``a6723c7`` by ``make signoff
+SIGNOFF_LEVELS=top``, after the lane's, on the routed top with the lane's
+abstracts and the lane's netlist and layout where a check needs them. It
+took 2 hours 8 minutes and recorded its figures in ``runs/signoff.csv``.
+
+::
+
+    SIGNOFF FAIL due_top (not signed off): 27 passed; failed: levels; open: mutants
+    OPEN  mutants      0 of 2 items passed, 7696 s
+            fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+            fail control: 65 % (at least 70), 13 of 20 caught (2 others proved equivalent)
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail due_lane: build/signoff/due_lane/report.json says FAIL
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, SS, ``func``
+     - +23.4 ps
+   * - Hold slack, worst over the corners and modes
+     - +13.3 ps (FF)
+   * - Clock latency, skew figure, slew
+     - 450 ps, 99.3 ps, 29.6 ps
+   * - Power, workload at TT, with the lanes' own
+     - 124.6 mW, 112.4 mW of it in the lanes and SRAMs
+   * - Static drop at the bump feed points
+     - 0.74% VDD, 1.13% VSS (limit 1.5%)
+   * - Router violations, DRC, LVS
+     - 0, 0 judged markers on 273 of 1,363 windows, 0 opens and 0 shorts
+   * - Coverage, lines and branches
+     - 98.5% and 97.5%
+   * - Mutants, all modules and control logic
+     - 22 of 30 and 13 of 20
+
+The levels check fails because it reads the lane's report, which failed for
+the reasons above. Every other check passed. The SRAMs have no layout, so
+LVS takes them as their LEF pins, and the lanes are traced to their pins.
+
+Testbench after the runs
+------------------------
+
+The testbench was extended after both runs, with two runs more (``corners``
+and ``records``) and sharper checks in four others, at commit ``84667cf``.
+On the testbench of that work the mutants check caught 26 of 30 and 18 of
+20 at the top and 26 of 30 and 17 of 20 at the lane, and coverage reached
+100% of lines at both levels and 99.9% and 99.8% of branches. Those figures
+come from runs of the mutants and coverage checks alone on the branches of
+that work, before they were merged; the merged testbench has been run as
+stated in the README.
+
+The survivors left at the top are a reply flag's reset value in lane 7 that
+shows only while the host is held off, a verdict unit's address register
+loaded every cycle (equivalent, since the address holds through an access),
+an ``rx_rst_n`` synchronizer and the capture gate's linger counter, which
+keep a clock gate open and cost power only, a lane state's reset, which the
+state reaches anyway during the reset, and a wake hold one cycle longer.
+At the lane they are the top byte of a counter that needs 2^24 events, a ``scan_mode``
+gating that differs only in shift mode, the receive idle flag, which the
+wake hold makes redundant, and an entry's valid bit held at 1 where it is
+already 1, whose proof did not finish.
