@@ -15,6 +15,9 @@ foreach inst [$block getInsts] {
   }
   set root [[$gate findITerm CLK] getNet]
   set pin [$inst findITerm core_clk]
+  # Release both nets first, since the clock tree marks them as not to be touched
+  [$pin getNet] setDoNotTouch 0
+  $root setDoNotTouch 0
   $pin disconnect
   $pin connect $root
   incr moved
