@@ -146,6 +146,25 @@ The levels check fails because it reads the lane's report, which failed for
 the reasons above. Every other check passed. The SRAMs have no layout, so
 LVS takes them as their LEF pins, and the lanes are traced to their pins.
 
+Own checks
+----------
+
+``make signoff`` ran the project's own checks after the top's run. All of
+them pass but the clock check, which fails at both levels on the budget
+table alone (``clock_budget`` in ``signoff/pending``)::
+
+    flat: PASS top SS func: setup WNS 10.7 ps TNS 0.0 ps, hold WNS 36.5 ps TNS 0.0 ps
+    flat: PASS top FF func: setup WNS 166.7 ps TNS 0.0 ps, hold WNS 13.7 ps TNS 0.0 ps
+    scan: PASS top: 6 chains shifting 18136 18144 18144 18144 4162 4162 cycles, 80892 of 80892 flops on chains
+    fourstate: PASS: 3 runs, no control output of due_top unknown after reset
+    check: PASS ir (top): due_top VDD 0.74314%; due_top VSS 1.1287%; VDD sum 1.065%; VSS sum 1.453%
+    check: FAIL clocks (top): core_clk 471.7 ps insertion, 66.3 ps skew; ... 39 misses
+
+Each check's bad-input case failed as it must, except the gating case,
+whose script stopped on the routed top before the check ran, because the
+clock tree marks the lanes' clock nets as not to be touched. The script was
+mended after the run, and the check then failed on the case at 79.8%.
+
 Testbench after the runs
 ------------------------
 
