@@ -174,8 +174,10 @@ On the testbench of that work the mutants check caught 26 of 30 and 18 of
 20 at the top and 26 of 30 and 17 of 20 at the lane, and coverage reached
 100% of lines at both levels and 99.9% and 99.8% of branches. Those figures
 come from runs of the mutants and coverage checks alone on the branches of
-that work, before they were merged; the merged testbench has been run as
-stated in the README.
+that work, before they were merged. On the merged testbench the bench
+check passes at both levels, all twelve runs ending in BENCH PASS in 30.2 s
+together at the top; its mutants and coverage have not been run whole since
+the merge.
 
 The survivors left at the top are a reply flag's reset value in lane 7 that
 shows only while the host is held off, a verdict unit's address register
