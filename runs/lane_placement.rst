@@ -70,7 +70,7 @@ moved to the west edge it failed as it must::
     check: FAIL 538 pins on their edges and layers {verdict_valid on west M4, wanted north M5}
 
 The netlist after global placement and stitching is ``EQUIVALENT`` to the
-RTL by eqcheck (15 s), with ``scan_en`` held at 0 and the scan outputs taken
+RTL by the equivalence checker (15 s), with ``scan_en`` held at 0 and the scan outputs taken
 off both designs.
 
 Placed timing at SS

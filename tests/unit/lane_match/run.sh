@@ -1,6 +1,6 @@
 #!/bin/bash
 # Match path unit tests in Verilator at 16, 32 and 48 entries and in the four-state simulator at 32.
-# Usage: run.sh [verilator|poppy|all]   (default all)
+# Usage: run.sh [verilator|fourstate|all]   (default all)
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
@@ -12,6 +12,9 @@ failures=0
 count=0
 
 mkdir -p "$build"
+
+# Take the four-state simulator's command from the tool settings
+. "$root/tools/simulators.sh"
 
 # Record one result from a log; a missing PASS line is a failure
 report() {
@@ -47,12 +50,12 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   done
 fi
 
-if [ "$mode" = poppy ] || [ "$mode" = all ]; then
+if [ "$mode" = fourstate ] || [ "$mode" = all ]; then
   for test in $tests; do
-    log=$build/poppy_32_${test}.log
-    (cd "$here" && timeout 1200 poppy sim --timescale 1ns/1ps -f files.f --top tb_lane_match \
+    log=$build/fourstate_32_${test}.log
+    (cd "$here" && timeout 1200 $FOUR_STATE_SIM --timescale 1ns/1ps -f files.f --top tb_lane_match \
        --seed 1 --threads 2 +TEST=$test +SEED=1) > "$log" 2>&1
-    report "poppy 32 entries $test seed 1" "$log" $?
+    report "four-state 32 entries $test seed 1" "$log" $?
   done
 fi
 
