@@ -13,7 +13,9 @@ LANE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/lane/due_lane.sv
 LANE := build/lane
 LANE_LAYOUT := LEVEL=lane $(PNR)
-SIGNOFF := signoff run -j $(THREADS)
+# Sign-off jobs may exceed the flows' fixed thread count, which keeps layouts repeatable
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 FLOW_COMMON := flow/setup.tcl flow/lane/settings.tcl constraints/due_lane.func.sdc
 FLOW_MODES := $(FLOW_COMMON) flow/reports.tcl constraints/due_lane.shift.sdc
 
@@ -238,9 +240,11 @@ top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
 # levels check reads the lane's report.
 OWN_CHECKS ?= $(CHECK_TARGETS)
 SIGNOFF_LEVELS ?= lane top
+# RELEASE=1 judges the run by the release bars, with nothing open
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 signoff: views
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) signoff/due_$$level.toml --record || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) signoff/due_$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	[ -n "$(OWN_CHECKS)" ] || { echo "signoff: no own checks are defined" >&2; status=1; }; \
 	exit $$status
