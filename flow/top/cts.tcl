@@ -98,12 +98,13 @@ set lane_tables [lane_tables {SS FF}]
 set pins [clock_pins]
 report_regions $results/reports/cts_clocks_built.rpt $pins {SS FF} $lane_tables
 
-# Delay the early branches to the lanes' registers
-# The lanes' registers sit behind the longest branch and the lane's own tree.
-# The top's taps, the SRAM branches and the strip registers behind each lane
-# gate get buffers in front until their registers' mean arrival at SS reaches
-# the lanes'. cfg_clk keeps its registers under its insertion limit of 420 ps.
-# A buffer adds about 25 ps, so a branch stops within half of that.
+# Delay the early branches to the budget
+# The regional gates take 200 ps at SS, the lanes' clock pins 250 ps and the
+# registers of every region 450 to 500 ps, aimed at 465 ps. The top's taps,
+# the SRAM branches and the strip registers behind each lane gate get buffers
+# in front until their mean arrival at SS reaches that. cfg_clk keeps its
+# registers under its insertion limit of 420 ps. A buffer adds about 25 ps,
+# so a branch stops within half of that.
 proc mean_arrival {pins clock} {
   set times {}
   foreach iterm [lrange $pins 0 199] {
@@ -140,12 +141,22 @@ proc pad_branch {label load_pins pins clock target} {
   }
   puts [format "cts: %s padded by %d buffers to a mean of %.1f ps at SS (target %.1f)" $label $step $mean $target]
 }
-set arrivals [region_arrivals $pins SS [dict get $lane_tables SS]]
-set lane_means [lmap index {0 1 2 3 4 5 6 7} {lindex [dict get $arrivals lane$index] 2}]
-set target [expr {[tcl::mathop::+ {*}$lane_means] / 8.0}]
-pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk $target
+set tap_target 200.0
+set lane_pin_target 250.0
+set register_target 465.0
+
+# Delay the capture and bank gates to the taps' arrival
+foreach gate [list $capture_gate $bank_gate] {
+  set clock_pin [$gate findITerm CLK]
+  pad_branch [regsub {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] {\1}]_gate [list $clock_pin] [list $clock_pin] core_clk $tap_target
+}
+
+pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk $register_target
 # The bank regions are padded below their gates, so that their SRAM branches
-# keep their own time.
+# keep their own time. Their wide trees read about 30 ps later on the global
+# route than on the extracted routed wires that sign-off times, so their
+# registers are aimed that much later here.
+set bank_route_offset 30.0
 foreach {region gate_name} {capture capture_gate bank bank_gate} {
   set register_loads {}
   foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {
@@ -153,13 +164,14 @@ foreach {region gate_name} {capture capture_gate bank bank_gate} {
       lappend register_loads $iterm
     }
   }
-  pad_branch $region $register_loads [dict get $pins $region] core_clk $target
+  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + $bank_route_offset}]
 }
-pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk [expr {min($target, 400.0)}]
-# The SRAMs are clocked ahead of their registers, which spares hold cells at
-# their input pins and gives their slow outputs the time. Their inputs have
-# well over that much setup slack.
-set sram_lead 30.0
+pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk 400.0
+# The SRAMs are clocked a little ahead of their registers, which spares hold
+# cells at their input pins and gives their slow outputs the time. The lead
+# is short because the SRAM branches spread over 30 ps and their earliest
+# pin must stay in the window.
+set sram_lead 15.0
 foreach {region load_pin sram_pins} $sram_branches {
   set registers [lmap iterm [dict get $pins $region] {
     if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} continue
@@ -174,7 +186,13 @@ foreach index {0 1 2 3 4 5 6 7} {
       lappend strip_loads $iterm
     }
   }
-  pad_branch lane${index}_strip $strip_loads [dict get $pins lane${index}_strip] core_clk [lindex $lane_means $index]
+  pad_branch lane${index}_strip $strip_loads [dict get $pins lane${index}_strip] core_clk $register_target
+}
+
+# Delay each lane's clock pin to its budget behind the gate
+foreach index {0 1 2 3 4 5 6 7} {
+  set lane_pin [[cell u_lane$index] findITerm core_clk]
+  pad_branch lane${index}_pin [list $lane_pin] [list $lane_pin] core_clk $lane_pin_target
 }
 global_route -start_incremental
 detailed_placement

@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set strip_master [$db findMaster BUFx24_ASAP7_75t_L]
 set tap_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set trunk_cells {}
 set trunk_nets {}
@@ -107,12 +108,21 @@ set trunk_centre [clock_buffer clock_trunk_centre $trunk_master $centre $strip_c
 # The gate's early place keeps cfg_clk's insertion short.
 move_pin [$cfg_gate findITerm CLK] $trunk_root
 
-# Branch east and west along the strip to the eight lane taps
-branch clock_trunk $trunk_centre $strip_centre [lmap gate $lane_gates {$gate findITerm CLK}] {lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7}
-foreach index {0 1 2 3 4 5 6 7} {
-  set tap [cell clock_tap_lane$index]
-  lassign [pin_xy [[lindex $lane_gates $index] findITerm CLK]] x y
-  $tap setLocation [expr {round(($x + 1.5) * $dbu)}] [expr {round(($y + 1.08) * $dbu)}]
+# Drive four lane gates from each half of the strip
+# Each half has a centre buffer of its own, apart from the one for the taps,
+# and a buffer amid its four gates that drives them without taps. A binary
+# tree with a tap at each gate is two stages longer, which put the gates
+# 45 ps past their 200 ps at SS.
+foreach {side first last} {west 0 3 east 4 7} {
+  set gates [lrange $lane_gates $first $last]
+  set pins [lmap gate $gates {$gate findITerm CLK}]
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set strip_net [clock_buffer clock_trunk_centre_$side $strip_master $centre $strip_centre $trunk_root]
+  set group_net [clock_buffer clock_trunk_lane${first}_lane$last $strip_master $x $strip_centre $strip_net]
+  foreach pin $pins {
+    move_pin $pin $group_net
+  }
 }
 
 # Tap the trunk at the centre for the two bank regions and the top's own registers
