@@ -117,7 +117,7 @@ $(LANE)/5_cts.odb: $(INPUTS)/cts.sha
 	@cat $(LANE)/reports/cts_clocks.rpt
 
 # Global route, repair on its wires, and the congestion report
-$(INPUTS)/global_route.sha: $(LANE)/5_cts.odb flow/global_route.tcl $(FLOW_MODES) FORCE
+$(INPUTS)/global_route.sha: $(LANE)/5_cts.odb flow/global_route.tcl flow/hold.tcl $(FLOW_MODES) FORCE
 	$(hash_inputs)
 $(LANE)/6_global_route.odb: $(INPUTS)/global_route.sha
 	$(LANE_LAYOUT) flow/global_route.tcl $(call log_to,$(LANE)/global_route.log)

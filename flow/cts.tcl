@@ -1,4 +1,4 @@
-# Clock tree, timing and hold repair
+# Clock tree and timing repair
 
 set corners {SS FF}
 source flow/setup.tcl
@@ -30,14 +30,20 @@ foreach clock [all_clocks] {
   }
 }
 
+# Delay the core_clk tree to its budget
+set port_net [[[ord::get_db_block] findBTerm core_clk] getNet]
+insert_buffer -buffer_cell $clock_delay_cell -net [$port_net getName] \
+  -buffer_name core_clk_delay -net_name core_clk_delay
+
 # Time the ports against the tree, in both modes
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# Repair setup at SS, then hold at both corners and in both modes
+# Repair setup at SS
+# Hold is repaired once, on the global routes' wires, where the clock nets have
+# their routes.
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -15,13 +15,14 @@ source flow/checks.tcl
 report_design_area
 
 # Check that each port meets buffers alone
+# Hold repair may resize a port buffer into a delay cell, which is a buffer too.
 set block [ord::get_db_block]
 set bare {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL"} continue
   foreach iterm [$net getITerms] {
-    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+    if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
       lappend bare "[$bterm getName] at [[$iterm getInst] getName]"
     }
   }

@@ -19,6 +19,12 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 insert_buffer -buffer_cell $scan_enable_buffer -net $scan_mode_port \
   -buffer_name ${scan_mode_port}_buffer -net_name ${scan_mode_port}_buffered
 
+# Keep the scan_mode buffer at its size
+# Setup repair took it down to BUFx2, whose slew then passed the limit at the
+# far gates.
+set scan_mode_net [[[ord::get_db_block] findBTerm $scan_mode_port] getNet]
+[[lindex [$scan_mode_net getITerms] 0] getInst] setDoNotTouch 1
+
 # Keep each port's net between the port and its buffer
 # Timing repair would otherwise take some port buffers out again, or join
 # logic to the port.

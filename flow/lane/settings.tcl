@@ -6,10 +6,10 @@ set blocks {}
 
 # Floorplan
 # The core holds the final placed cells at 62%, estimated as the scan
-# netlist's cell area times 1.15 for the tree and repair, in the lane's
-# outline of about 45 x 182 um.
+# netlist's cell area times the routed lane's ratio to it, 1.08 for the tree,
+# repair and hold cells.
 set utilization 0.62
-set growth 1.15
+set growth 1.08
 set aspect 4.04
 set core_margin 0.54
 set keepouts {}
@@ -79,9 +79,17 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
 
+# An RVT buffer ahead of the core_clk tree's root adds about 20 ps, which puts
+# the routed tree at 195 to 220 ps at SS, inside the budget's 200 to 250 ps
+# behind the lane's pin. The routed tree comes out about 12 ps faster than the
+# tree stage estimates.
+set clock_delay_cell BUFx4f_ASAP7_75t_R
+
 # Timing repair
 set setup_margin 0
 set hold_margin 20
+set register_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Routing
 # A quarter of each layer's tracks is kept back from global routing, for the
