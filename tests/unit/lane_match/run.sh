@@ -7,7 +7,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$root/build/unit/lane_match
 mode=${1:-all}
-tests="classes window_edges long_section table_full hit_retire ambiguous desc_stall tick_wrap late_alloc random"
+tests="classes window_edges long_section table_full hit_retire ambiguous desc_stall tick_wrap late_alloc random sustained"
 failures=0
 count=0
 
@@ -16,14 +16,16 @@ mkdir -p "$build"
 # Take the four-state simulator's command from the tool settings
 . "$root/tools/simulators.sh"
 
-# Record one result from a log; a missing PASS line is a failure
+# Record one result from a log, with its figures; a missing PASS line is a failure
 report() {
   local label=$1 log=$2 status=$3
+  local figures
+  figures=$(grep '^FIGURE' "$log" | tr '\n' ' ')
   count=$((count + 1))
   if [ "$status" -eq 0 ] && grep -q "^PASS lane_match" "$log" && ! grep -q "^FAIL\|^ERROR" "$log"; then
-    echo "PASS $label"
+    echo "PASS $label $figures"
   else
-    echo "FAIL $label (log $log)"
+    echo "FAIL $label (log $log) $figures"
     failures=$((failures + 1))
   fi
 }
@@ -40,7 +42,9 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
     fi
     for test in $tests; do
       seeds=1
-      [ "$test" = random ] && seeds="1 2 3"
+      case $test in
+        random|sustained) seeds="1 2 3" ;;
+      esac
       for seed in $seeds; do
         log=$build/verilator_${entries}_${test}_${seed}.log
         timeout 600 "$build/verilator_$entries/tb" +TEST=$test +SEED=$seed > "$log" 2>&1

@@ -155,6 +155,9 @@ module tb_lane_match;
   int          desc_ready_mode;
   string       test_name;
   int          predicted [$];
+  longint      header_verdicts;
+  longint      first_verdict_cycle;
+  longint      last_verdict_cycle;
   bit          running;
   event        cycle_done;
 
@@ -369,6 +372,15 @@ module tb_lane_match;
     slot = int'(cycle % 8);
     if (verdict_valid === 1'b1) begin
       class_count[verdict_class]++;
+    end
+
+    // Count header verdicts and the cycles they span
+    if (verdict_valid === 1'b1 && verdict_class !== 3'(MISSING)) begin
+      if (header_verdicts == 0) begin
+        first_verdict_cycle = cycle;
+      end
+      header_verdicts++;
+      last_verdict_cycle = cycle;
     end
     if (expected[slot].valid) begin
       if (verdict_valid !== 1'b1
@@ -682,6 +694,9 @@ module tb_lane_match;
     section_count = 0;
     owner = -1;
     cycle = 0;
+    header_verdicts = 0;
+    first_verdict_cycle = 0;
+    last_verdict_cycle = 0;
     tick = start_tick;
     desc_ready_mode = 0;
     req_alloc = -1;

@@ -497,6 +497,241 @@ task automatic test_late_alloc();
   end
 endtask
 
+// A header every cycle, with issues, retirements and a full table beside it
+// Every section but those of the last phase gets a crediting hit and a PRB
+// before it closes, because a retirement that needs a MISSING verdict waits
+// for a cycle without a header verdict and holds up the retirements behind it.
+task automatic test_sustained();
+  int cycles;
+  int phase;
+  int id;
+  int target;
+  int pick;
+  int lead [MAX_SECTIONS];
+  bit spare [MAX_SECTIONS];
+  bit shared [MAX_SECTIONS];
+  int open_ids [$];
+  logic [39:0] closed_keys [$];
+  int candidates [$];
+  int age;
+  int remaining;
+  int entry_hits [64];
+  int hit_entries;
+  int first_cycle_lookups;
+  int issue_lookups;
+  int live_lookups;
+  int retire_lookups;
+  int free_lookups;
+  int hit_holds_retire;
+  int full_cycles;
+  int issue_waits;
+  int missing_waits;
+  int spare_count;
+  bit comp_bad;
+  real per_header;
+
+  set_window(10, 50, 30);
+  comp_bad = 0;
+  if (!$value$plusargs("CYCLES=%d", cycles)) begin
+    cycles = 12000;
+  end
+  first_cycle_lookups = 0;
+  issue_lookups       = 0;
+  live_lookups        = 0;
+  retire_lookups      = 0;
+  free_lookups        = 0;
+  hit_holds_retire    = 0;
+  full_cycles         = 0;
+  issue_waits         = 0;
+  missing_waits       = 0;
+  spare_count         = 0;
+  for (int i = 0; i < 64; i++) begin
+    entry_hits[i] = 0;
+  end
+  $display("sustained: %0d cycles with a header in each, window %0d to %0d, grace %0d",
+           cycles, window_min, window_max, late_grace);
+
+  for (int c = 0; c < cycles; c++) begin
+    // Mixed traffic, a filling table, mixed again, then sections left without headers
+    if (c == 0 || c == cycles * 4 / 10 || c == cycles * 6 / 10 || c == cycles * 19 / 20) begin
+      phase = (c == 0) ? 0 : phase + 1;
+      $display("sustained: phase %0d from cycle %0d, %0d entries valid", phase, cycle, valid_entries);
+    end
+
+    // Drop retired sections from the open list
+    for (int k = open_ids.size() - 1; k >= 0; k--) begin
+      if (sections[open_ids[k]].record_seen) begin
+        closed_keys.push_back(sections[open_ids[k]].key);
+        if (closed_keys.size() > 8) begin
+          void'(closed_keys.pop_front());
+        end
+        open_ids.delete(k);
+      end
+    end
+
+    // Issue a section, or a second one with the key of an open section
+    if (req_alloc < 0 && section_count < MAX_SECTIONS - 1
+        && ((phase == 1) || ($urandom % 4) == 0)) begin
+      id = new_section(make_key(12, (section_count / 4096) % 10, 0, 0, section_count % 4096),
+                       $urandom % 20, 1 + $urandom % 30, 32'd0,
+                       8'($urandom), 4'($urandom), 1'($urandom));
+      lead[id]  = (phase == 1) ? 150 + $urandom % 100 : $urandom % 30;
+      spare[id] = (phase == 3);
+      shared[id] = 0;
+      spare_count += spare[id];
+      if (phase != 3 && open_ids.size() > 0 && ($urandom % 30) == 0) begin
+        target = open_ids[$urandom % open_ids.size()];
+        if (sections[target].prbs > 0 && !spare[target] && !shared[target]
+            && $signed(sections[target].symbol + 32'd20 - tick) > 0) begin
+          sections[id].key = sections[target].key;
+          lead[id] = int'(sections[target].symbol + 32'd20 - tick);
+          shared[id] = 1;
+          shared[target] = 1;
+        end
+      end
+      open_ids.push_back(id);
+      req_alloc = id;
+    end
+
+    // Keep a waiting section's symbol tick ahead of the tick count
+    if (req_alloc >= 0) begin
+      sections[req_alloc].symbol = tick + 32'(lead[req_alloc]);
+      sections[req_alloc].descriptor[31:0] = sections[req_alloc].symbol;
+    end
+
+    // Sections that a header arriving at this tick would hit
+    candidates.delete();
+    foreach (open_ids[k]) begin
+      id = open_ids[k];
+      if (!spare[id] && sections[id].done_cycle >= 0 && sections[id].done_cycle <= cycle
+          && $signed(tick - sections[id].symbol) <= window_end()) begin
+        candidates.push_back(id);
+      end
+    end
+
+    // Choose the header: a hit at the last open tick, in the first open cycle or
+    // before an uncredited section closes, else from the mix
+    target = -1;
+    foreach (candidates[k]) begin
+      id = candidates[k];
+      age = int'(tick - sections[id].symbol);
+      remaining = window_end() - age;
+      if (remaining == 0 && ($urandom % 2) == 0) begin
+        target = id;
+      end else if (target < 0 && sections[id].done_cycle == cycle && ($urandom % 2) == 0) begin
+        target = id;
+        first_cycle_lookups++;
+      end else if (target < 0 && sections[id].prbs == 0 && remaining < 30) begin
+        target = id;
+      end
+    end
+    pick = $urandom % 100;
+    if (target < 0 && pick < 55 && candidates.size() > 0) begin
+      target = candidates[$urandom % candidates.size()];
+    end
+    if (target >= 0) begin
+      stage_section_header(target);
+      if (pick >= 50 && pick < 55) begin
+        req_start_prb = sections[target].start_prb + sections[target].num_prb;
+      end else if (pick >= 45 && pick < 50 && sections[target].prbs > 0) begin
+        req_comp = 8'h51;
+      end
+    end else if (pick < 62 && closed_keys.size() > 0) begin
+      stage_header(closed_keys[$urandom % closed_keys.size()], 0, 1, 8'h91, 8'd0, 4'd0, 1'b0);
+    end else if (pick < 66) begin
+      req_header    = 1;
+      req_malformed = 1;
+    end else begin
+      stage_header(make_key(13, $urandom % 10, $urandom % 16, $urandom % 14, $urandom % 4096),
+                   $urandom % 20, 1 + $urandom % 10, 8'h91, 8'($urandom), 4'($urandom), 1'($urandom));
+    end
+
+    // Credit a PRB to the section judged last, always if it has none yet
+    // The parser skips the rest of a frame after an unsupported udCompHdr, so
+    // no PRB follows that header.
+    if (comp_bad) begin
+      req_end = 1;
+    end else if (owner >= 0 && sections[owner].prbs == 0) begin
+      req_prb = 1;
+      req_end = 1;
+    end else if (($urandom % 10) < 7) begin
+      req_prb = 1;
+      req_end = ($urandom % 4) != 0;
+    end
+    comp_bad = req_header && !req_malformed && req_comp != 8'h91;
+
+    step();
+
+    // Count the events that meet a lookup in this cycle
+    if (hdr_valid !== 1'b1) begin
+      fail("no header event in a cycle of the sustained run");
+    end
+    issue_lookups    += (dut.alloc_take === 1'b1);
+    live_lookups     += (dut.descriptor_done === 1'b1);
+    retire_lookups   += (|dut.u_entries.retire_select === 1'b1);
+    free_lookups     += (dut.record_done === 1'b1);
+    hit_holds_retire += (|(dut.u_entries.live & dut.u_entries.closed & dut.hit) === 1'b1);
+    full_cycles      += (valid_entries === 6'(MATCH_ENTRIES));
+    issue_waits      += (req_alloc >= 0 && table_free === 1'b0);
+    missing_waits    += (dut.missing_valid === 1'b1);
+  end
+
+  drain(200000);
+
+  // Every entry index must have been hit by a crediting header
+  hit_entries = 0;
+  for (int k = 0; k < section_count; k++) begin
+    if (sections[k].received && sections[k].index >= 0) begin
+      entry_hits[sections[k].index]++;
+    end
+  end
+  for (int i = 0; i < MATCH_ENTRIES; i++) begin
+    hit_entries += (entry_hits[i] > 0);
+  end
+  $display("sustained: %0d sections, %0d headers, %0d of %0d entries hit",
+           section_count, predicted.size(), hit_entries, MATCH_ENTRIES);
+  $display("sustained: in cycles with a lookup, %0d issues, %0d entries made matchable, %0d retirements, %0d entries freed",
+           issue_lookups, live_lookups, retire_lookups, free_lookups);
+  $display("sustained: %0d hits on a closed entry holding its retirement, %0d first-cycle hits, %0d full cycles, %0d issue waits, %0d missing waits",
+           hit_holds_retire, first_cycle_lookups, full_cycles, issue_waits, missing_waits);
+
+  // Check the mix reached every case
+  if (hit_entries != MATCH_ENTRIES) begin
+    fail($sformatf("only %0d of %0d entries were hit", hit_entries, MATCH_ENTRIES));
+  end
+  for (int c = 0; c < 8; c++) begin
+    if (c != MISSING && class_count[c] == 0) begin
+      fail($sformatf("no header verdict of class %0d", c));
+    end
+  end
+  if (issue_lookups == 0 || live_lookups == 0 || retire_lookups == 0 || free_lookups == 0
+      || hit_holds_retire == 0 || first_cycle_lookups == 0) begin
+    fail("an issue, retirement or hit case never met a lookup");
+  end
+  if (full_cycles == 0 || issue_waits == 0) begin
+    fail("the table never filled");
+  end
+  if (spare_count == 0 || class_count[MISSING] == 0) begin
+    fail("no section was left without headers");
+  end
+  for (int k = 0; k < section_count; k++) begin
+    if (sections[k].missing_seen && !spare[k]) begin
+      fail($sformatf("section %0d got no PRB before the last phase, so retirements stopped early", k));
+    end
+  end
+
+  // Measure the rate over the span of the header verdicts
+  if (header_verdicts != predicted.size() || header_verdicts < cycles) begin
+    fail($sformatf("%0d header verdicts for %0d headers in %0d cycles",
+                   header_verdicts, predicted.size(), cycles));
+  end
+  per_header = real'(last_verdict_cycle - first_verdict_cycle + 1) / real'(header_verdicts);
+  $display("FIGURE cycles_per_header_matcher %0.3f", per_header);
+  if (per_header > 1.0) begin
+    fail($sformatf("the matcher takes %0.3f cycles a header, over 1", per_header));
+  end
+endtask
+
 task automatic run_test();
   case (test_name)
     "classes":      test_classes();
@@ -509,6 +744,7 @@ task automatic run_test();
     "tick_wrap":    test_tick_wrap();
     "late_alloc":   test_late_alloc();
     "random":       test_random();
+    "sustained":    test_sustained();
     default:        fail({"unknown test ", test_name});
   endcase
 endtask
