@@ -87,6 +87,9 @@ mutant valid_count_missed due_lane_entries.sv \
 mutant no_multiple_hit due_lane_matcher.sv \
   "s/assign hit_multiple = |(hit \& (hit - 1'b1));/assign hit_multiple = 1'b0;/" \
   classes ambiguous
+mutant one_header_in_two due_lane_matcher.sv \
+  "s/      s1_valid <= hdr_valid;/      s1_valid <= hdr_valid \& ~s1_valid;/" \
+  sustained
 
 echo "$survivors mutants survived or failed to build"
 [ "$survivors" -eq 0 ]

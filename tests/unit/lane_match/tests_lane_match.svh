@@ -552,7 +552,7 @@ task automatic test_sustained();
            cycles, window_min, window_max, late_grace);
 
   for (int c = 0; c < cycles; c++) begin
-    // Mixed traffic, a filling table, mixed again, then sections left without headers
+    // Move to the next phase: mixed traffic, a filling table, mixed again, no headers for new sections
     if (c == 0 || c == cycles * 4 / 10 || c == cycles * 6 / 10 || c == cycles * 19 / 20) begin
       phase = (c == 0) ? 0 : phase + 1;
       $display("sustained: phase %0d from cycle %0d, %0d entries valid", phase, cycle, valid_entries);
@@ -678,7 +678,7 @@ task automatic test_sustained();
 
   drain(200000);
 
-  // Every entry index must have been hit by a crediting header
+  // Check that every entry index was hit by a crediting header
   hit_entries = 0;
   for (int k = 0; k < section_count; k++) begin
     if (sections[k].received && sections[k].index >= 0) begin
