@@ -157,8 +157,20 @@ only. The record of each run is named in the last column.
      - 0
      - 5,996 um2 of the top's own cells
      - ``signoff.rst``
+   * - lane, matcher unit test of a header every cycle, 16, 32 and 48 entries
+     - bf1b35a
+     -
+     -
+     -
+     -
+     -
+     - 1.000 cycles a header (simulation, no area)
+     - ``matcher_rate.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
 every register-to-register path of the placed lane meets with +11.1 ps, and
 the clock tree stage closes the ports (+6.0 ps routed).
+
+The matcher's rate is a simulation figure, so its row has no timing and gives
+the measured cycles a header in the area column.
