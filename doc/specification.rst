@@ -31,16 +31,17 @@ names stay plain in scripts and in sign-off reports.
 
    * - Level
      - Instances
-     - Planned size
+     - Size after synthesis, frozen RTL
      - Contents
    * - ``due_lane``
      - ``u_lane0`` (west) to ``u_lane7`` (east)
-     - about 26,000 instances each
+     - 26,240 cells each, 9,071 of them registers
      - receive FIFO, parser, matcher, window checker, decompressor, capture
        output and C-plane generator of one port
    * - ``due_top``
      - one
-     - about 15,000 instances of its own
+     - 23,060 cells of its own, 8,324 of them registers, besides the eight
+       lanes and the 20 SRAMs
      - clock root and trunk, time base, schedule reader, verdict units and
        counters, capture crossbar, host interface, and all 20 SRAMs
 
@@ -48,12 +49,106 @@ The SRAMs are 4 schedule banks and 8 capture banks of 256 x 64
 (``fakeram_256x64``) and 8 descriptor SRAMs of 128 x 64
 (``fakeram7_128x64``), one for each lane.
 
+The sizes are those of the RTL frozen at commit ``bf1b35a`` (see RTL
+freeze). The lane's come from ``make lane-synth`` and are quoted in the
+record Sign-off runs, section Lane. The top's cell count is the figure
+``synth_cells`` of ``due_top`` in ``runs/signoff.csv``, written by ``make
+signoff SIGNOFF_LEVELS=top`` at commit ``a6723c7``, and its register count
+comes from ``make top-synth`` (``build/top/synth/results.txt``). That
+netlist holds 23,088 instances, the 23,060 cells with the eight lanes and the
+20 SRAMs, in 15,008 um2, of which 4,000 um2 are the top's own cells.
+
+The plan gave the lane about 26,000 instances and the top about 15,000 of its
+own. The lane meets its plan once synthesis gates its holding registers
+(record First synthesis of the lane and the top, section Size set to 16
+entries). The top is about 8,000 cells over its plan. Synthesis flattens the
+top, so no file gives its cells by unit. Its registers keep their RTL names,
+and the netlist's register list (``build/top/synth/registers.tsv``, written
+by ``make top-synth``) splits them by unit as below. The verdict units and the
+capture crossbar hold three quarters of them. The other 14,736 cells, 411
+clock gates among them, are not split by unit in any report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Registers
+     - Largest share
+   * - ``u_verdict0`` to ``u_verdict7``
+     - 8
+     - 4,504 (563 each)
+     - 2,048 in the 64 verdict counters
+   * - ``u_capture``
+     - 1
+     - 1,724
+     - 1,536 in the crossbar's strip, centre and bank stages of 512 bits
+   * - ``u_schedule_reader``
+     - 1
+     - 441
+     - 105 in the two schedule words of a section
+   * - ``u_registers``
+     - 1
+     - 355
+     - 176 in the copies of the lanes' ``ADVANCE``
+   * - ``u_lane_port0`` to ``u_lane_port7``
+     - 8
+     - 328 (41 each)
+     -
+   * - ``u_lane_half0``, ``u_lane_half1``
+     - 2
+     - 278 (139 each)
+     -
+   * - ``u_time_base``
+     - 1
+     - 226
+     - 64 in the west and east copies of the tick count
+   * - ``u_bridge``
+     - 1
+     - 152
+     -
+   * - ``u_reset_control``
+     - 1
+     - 119
+     -
+   * - ``u_host``
+     - 1
+     - 94
+     -
+   * - ``u_lane_wake``
+     - 1
+     - 80
+     -
+   * - ``u_clock_root``
+     - 1
+     - 23
+     -
+   * - all
+     -
+     - 8,324
+     -
+
 The lane's size is set by the parameter ``MATCH_ENTRIES`` of ``due_lane``, the
 number of entries in its match table and so the number of sections that a
-lane can have outstanding. It is planned at 32 and may be set from 16 to 48.
-It is set once, after the first synthesis of the lane, to the value that
-brings the lane nearest 26,000 instances, and the run record of that
-synthesis gives the reason. Until then it is 32. The lane's ports carry entry
+lane can have outstanding. It is 16, the smallest value that the matcher
+accepts (a multiple of 8 from 16 to 48). The table must hold every section
+that the lane issues within one advance plus one receive window and late
+grace, because an entry lives from its issue to the end of its late grace
+(see Entry life and lane states). With 16 entries a lane therefore runs
+without loss only a schedule that issues at most 16 of its sections within
+that span. A section that finds the table full is not issued and is counted
+in ``TABLE_FULL``. The testbench's ``records`` run holds all 16 entries of a
+lane live at once.
+
+The plan had 32 entries. The first synthesis (record First synthesis of the
+lane and the top, ``make lane-synth`` at commit ``662ae83``) put each entry
+at about 616 cells and 153 registers. It gave the lane 44,598 cells and
+11,274 registers at 32 entries and 34,742 cells and 8,824 registers at 16,
+so 16 was the allowed value nearest the plan, and it was set at commit
+``e62b9d2``. At 32 entries the placed lane needed a core of 58.86 x 234.36 um
+(record Lane floorplan and placement, first pass), 64% over the planned
+8,200 um2. At 16 entries the routed lane of the frozen RTL is 50.22 x
+196.56 um (record Sign-off runs, section Lane). The lane's ports carry entry
 numbers in 6 bits and descriptor addresses in 7 bits, so every allowed value
 fits without a change of interface.
 
@@ -95,10 +190,10 @@ Section matcher
 The 40-bit key of each header (see Match key and verdicts in the document
 Interface) is compared in one cycle with every matchable entry of a flop
 table of ``MATCH_ENTRIES`` entries. Each entry has an XNOR for every key bit
-and a 40-input AND tree. At 32 entries the key drives 1,280 comparator
-inputs. To keep that fan-out short, the key register is copied once for each
-group of eight entries and placed beside its group, so each key bit drives
-eight inputs. In the next cycle the one-hot hit is encoded, the entry is
+and a 40-input AND tree. At 16 entries the key drives 640 comparator inputs.
+To keep that fan-out short, the key register is copied once for each group of
+eight entries and placed beside its group, so each key bit drives eight
+inputs. In the next cycle the one-hot hit is encoded, the entry is
 read, and the PRB range and compression header are checked. The matcher
 takes one header every cycle.
 
@@ -500,15 +595,20 @@ to scan-netlist cell area, and the outline is set again. A routed lane must
 lie within 2 points of 62%, counting every placed cell but fill and decap,
 taps included, as sign-off counts them.
 
-At the planned size the scan netlist holds about 6,000 scan flops
-(``SDFHx1``, 1.35 x 0.27 um, 0.36 um2) and about 20,000 other cells of about
-0.11 um2 on average, about 4,400 um2 in all. Times 1.15 that is about
-5,060 um2 of placed cells, and at 62% the lane needs about 8,200 um2. An
-outline of 45 x 182 um meets that and gives the die its 1.6:1 shape. The
-first synthesis replaces these estimates with the netlist's own area.
+The plan estimated about 6,000 scan flops and 20,000 other cells, about
+4,400 um2, which at 1.15 and 62% gave about 8,200 um2 and an outline of 45 x
+182 um. The frozen RTL measures more. Its scan netlist holds 9,071 scan flops
+in 5,173.1 um2 of cells (log of ``make lane-floorplan`` on the RTL of
+``bf1b35a``), so the core is sized at 5,173.1 x 1.15 / 0.62 um2 and drawn
+49.14 x 195.48 um, and the lane's outline is 50.22 x 196.56 um. The routed
+lane fills 61.6% of its core (record Sign-off runs, section Lane).
 
 Die and bands
 ~~~~~~~~~~~~~
+
+The bands follow from the lane's outline. The figures below are those that
+``make top-floorplan`` printed in the run of the record Top clock tree,
+routing and ECO, on the RTL of ``bf1b35a``.
 
 .. list-table::
    :header-rows: 1
@@ -517,39 +617,42 @@ Die and bands
      - Height
      - Contents
    * - south margin
-     - 8.6 um
+     - 8.64 um
      - MAC pins routed straight up into the lanes, ``rx_clk`` test
        multiplexers under each lane, the ``tx_clk`` tree
    * - lanes
-     - 182 um
-     - ``u_lane0`` to ``u_lane7`` with channels of 8 um between them
+     - 196.56 um
+     - ``u_lane0`` to ``u_lane7`` with channels of 8.1 um between them
    * - strip
-     - 28 um
+     - 32.40 um
      - trunk and regional gates, and over each lane its descriptor SRAM,
        verdict unit and boundary registers
    * - SRAM row
-     - 46 um
+     - 46.00 um
      - 8 capture banks and 4 schedule banks in pairs, the schedule banks
        nearest the centre, and a centre gap
    * - north margin
-     - 5 um
+     - 5.84 um
      - north pins
 
 The sizes are derived as follows.
 
-- The width is 2 x 4.8 um of side margin, 8 lanes of 45 um and 7 channels of
-  8 um, 425.6 um, which the 0.432 um macro grid rounds up to about 427 um.
-  Channels are at most 10 um. A channel carries wires only,
-  because a row under 14 um beside a macro gets no tap cell.
-- The height is 8.6 + 182 + 28 + 46 + 5 um, 269.6 um, which gives 1.58:1.
-- The strip holds the 21.6 um descriptor SRAM with 3.2 um above and below
-  for its halo and the rows that reach its pins.
+- The width is 2 x 4.752 um of side margin, 8 lanes of 50.22 um and 7
+  channels of 8.1 um (a lane pitch of 58.32 um), which the 0.432 um macro
+  grid rounds up to 468.288 um. Channels are at most 10 um. A channel
+  carries wires only, because row pieces under 10 um get no cells.
+- The height is 8.64 + 196.56 + 32.4 + 46 + 5 um, 288.6 um, which the
+  2.16 um row grid rounds to 289.440 um, 1.618:1. The rounding goes to the
+  north margin.
+- The strip holds the 21.6 um descriptor SRAM at its top, 2.16 um under the
+  SRAM row. Below it a channel of 8.64 um, halo included, carries the lane's
+  north pins and the strip's east to west wires together.
 - The SRAM row holds the 42 um bank with 2 um above and below for its 1 um
   halo.
 - The two banks of a pair face their pin edges towards a shared channel of
-  16 um. Three pairs on each side leave a centre gap of about 117 um for the
-  clock root, the time base, the host interface and the crossbar's middle
-  register.
+  16 um. Three pairs on each side leave a centre gap of 159.1 um for the
+  clock root, the time base, the host interface and the crossbar's centre
+  registers.
 
 Each descriptor SRAM sits over the west end of its lane, mirrored so that its
 pins face east towards its verdict unit. Every SRAM is placed in R0 or MY, on
@@ -665,7 +768,9 @@ straps. M7 straps land on the lanes' M6 pins.
 The chip's bumps are taken as one 50 um array for each rail, the VSS array
 shifted from the VDD array by half a pitch in both directions. Each rail
 then has one bump for every 2,500 um2. With 16 um pads that must lie wholly
-over the die, that makes 40 bumps for each rail. The M9 straps of each rail
+over the die of 468.288 x 289.440 um, that makes 54 VDD bumps and 45 VSS
+bumps, the VDD array starting 25 um and the VSS array 50 um from the die's
+south-west corner (``flow/top/pdn.tcl``). The M9 straps of each rail
 repeat every 8.64 um, dense enough that every pad lies over
 straps of both rails, so the arrays need no alignment with the grid. The
 sign-off sources are placed on the strap footprint under each pad.
@@ -879,11 +984,12 @@ The RTL is frozen at commit ``bf1b35a``. From then on the testbench,
 constraints and layout may change, and an RTL change needs a failing test or
 a report as its reason. At the freeze the lane has 26,240 cells and 9,071
 registers after synthesis, with ``MATCH_ENTRIES`` at 16, and 34,128 placed
-instances once routed. The top has 23,324 cells and 8,324 registers after
-synthesis, with its 20 SRAMs. The routed lane's outline is 50.22 x
-196.56 um and the die is 468.288 x 289.440 um, larger than the first
-estimate in the section Floorplan, because the floorplan sizes the lane
-from the synthesized netlist's own cell area, times 1.15 and at 62%. Coverage runs in CI from the
+instances once routed. The top has 23,060 cells of its own and 8,324
+registers after synthesis, besides its eight lanes and 20 SRAMs. The routed
+lane's outline is 50.22 x 196.56 um and the die is 468.288 x 289.440 um,
+larger than the plan's 45 x 182 um and about 427 x 270 um, because the
+floorplan sizes the lane from the scan netlist's own cell area, times 1.15
+and at 62%. The section Levels and names gives the sources of these counts. Coverage runs in CI from the
 freeze on.
 
 Targets
