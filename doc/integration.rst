@@ -2,168 +2,574 @@ Integration
 ===========
 
 Incahuasi-DUE is delivered as one hard block, ``due_top``, which contains its
-eight lane partitions and its 20 SRAMs. You place it as a macro of
-468.288 x 289.440 um, with the chip's power bumps directly above it. Its ports,
-resets and registers are specified in the document Interface, and its
+eight lane partitions and its 20 SRAMs. You place it as a macro with the
+chip's power bumps directly above it, connect the eight MACs along its south
+edge and the host fabric and instrument timing along its north edge. Its
+ports, resets and registers are specified in the document Interface, and its
 clocking, floorplan and budgets in the document Specification. This page
-gives what you need to place, connect, time and test the block in the chip.
+tells you how to place, supply, connect, time and test the block.
 
-What you get
-------------
+Every figure on this page names the run that made it. Figures of the layout
+are those of the last recorded runs on the RTL frozen at commit ``bf1b35a``.
+Where a figure comes from a view or log rather than from a run record, the
+make target and commit are given.
 
-The Makefile builds every view from a clean checkout (``make views``, into
-``build/views``), each from the routed database of its level.
+Views
+-----
+
+``make views`` builds every view from a clean checkout into
+``build/views/due_top`` (and the lane's into ``build/views/due_lane``), each
+from the routed database of its level.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
      - Corners or modes
-   * - GDS
-     - ``due_lane``, and ``due_top`` with the lanes merged in
+     - Use
+   * - GDS, with the lanes merged in
      -
+     - stream-in of the block
    * - LEF abstract
-     - ``due_lane`` (used by the top), ``due_top`` (for the chip)
      -
+     - placement and routing of the chip
    * - Liberty, from the final layout
-     - ``due_lane``, ``due_top``
-     - SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C)
-   * - Verilog netlist, final, with scan
-     - ``due_lane``, ``due_top``
+     - SS (0.63 V, 100 C), TT, FF (0.77 V, 0 C)
+     - timing of the chip
+   * - Verilog netlist, with scan
      -
+     - netlist simulation and chip LVS
+   * - DEF
+     -
+     - the routed block
    * - SPEF
-     - ``due_lane``, ``due_top``
-     - one file a corner, from the kit's single set of extraction rules
+     - SS, TT, FF
+     - flat timing across the block boundary
    * - SDC
-     - ``due_lane``, ``due_top``
-     - ``func`` and ``shift``
-   * - clock tree budget table, and the routed arrivals against it
-     - ``due_top``
-     - ``func``, SS and FF
+     - ``func``, ``shift``
+     - the block's own constraints, which hold the port budgets below
 
-The budget table stands in the section Clock tree budget of the document
-Specification, and ``make check-clocks`` compares the routed arrivals with
-it. On the routed top they miss it by more than the 20 ps allowed at the
-gates, the lanes' clock pins and the early end of the register windows,
-while insertion and skew stay within their limits (``runs/top_route.rst``).
-The SRAM views are the kit's fakeram abstracts, so every
-timing figure that involves an SRAM is an estimate, and the chip must use
-real memories' views before sign-off.
+The file ``signoff/due_top.sources.toml`` holds the bump feed points that the
+drop analysis assumed (see Power).
 
-Clocks at the boundary
-----------------------
+Outline and placement
+---------------------
 
-You drive four kinds of clock into the block and take one out.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Outline
+     - 468.288 x 289.440 um
+     - record Top clock tree, routing and ECO
+   * - Lane outline, eight times inside
+     - 50.22 x 196.56 um
+     - record Sign-off runs, section Lane
+   * - Placed instances, top and eight lanes
+     - 311,127, of which 38,103 in the top and 34,128 in each lane
+     - record Top clock tree, routing and ECO
+   * - Hold cells in each lane
+     - 5,675
+     - record Top clock tree, routing and ECO
+   * - Hold cells added by the top's ECO stage
+     - 866
+     - record Top clock trunk against the clock tree budget (``make top-gds``
+       at ``6e479d2``)
+
+The LEF marks M1 to M9 and the threshold-voltage implant layers as obstructed
+over the whole outline, so route no chip signal over the block. Place the
+MACs south of the block in port order, port 0 at the west, so that their
+wires run straight up to the pins, and bring the host fabric and the
+instrument timing from the north.
+
+Pins
+----
+
+The pins lie on the die edge, each 0.024 um wide and 0.084 um deep. The
+positions below are read from the LEF of ``make top-abstract`` at commit
+``43e82c0`` and follow from ``flow/top/floorplan.tcl``. They are measured
+from the block's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order, west to east or south to north
+   * - north
+     - M5
+     - 122, from x = 200.556 to 264.876 um
+     - ``s_axil_bresp``, ``bready``, ``bvalid``, ``wstrb``, ``wdata``,
+       ``wready``, ``wvalid``, ``awaddr``, ``awready``, ``awvalid``,
+       ``cfg_rst_n``, then ``core_rst_n``, ``frame_sync``, ``core_clk``
+       (x = 234.156 um), ``scan_clk``, ``scan_en``, ``scan_mode``, then
+       ``cfg_clk_out``, ``s_axil_arvalid``, ``arready``, ``araddr``,
+       ``rvalid``, ``rready``, ``rdata``, ``rresp``
+   * - south
+     - M5
+     - 1,226, from x = 5.484 to 462.540 um
+     - for each port k, under lane k: ``rx{k}_axis_tdata``, ``tkeep``,
+       ``tvalid``, ``tready``, ``tlast``, ``tuser``, ``rx_rst_n{k}``,
+       ``rx_clk{k}``, then ``tx{k}_axis_tdata``, ``tkeep``, ``tvalid``,
+       ``tready``, ``tlast``. ``tx_clk`` (x = 234.156 um) and ``tx_rst_n``
+       (x = 235.116 um) lie between ports 3 and 4.
+   * - west
+     - M4
+     - 6
+     - ``scan_in[0]`` to ``scan_in[3]`` at y = 33.612, 82.476, 131.388 and
+       180.252 um, level with lane 0's chain inputs, then ``scan_in[4]`` and
+       ``scan_in[5]`` at y = 221.388 and 222.348 um in the strip
+   * - east
+     - M4
+     - 6
+     - ``scan_out[0]`` to ``scan_out[5]`` at the same heights as the inputs
+
+On the north edge each bus runs outward from ``core_clk``, its highest bit
+nearest the centre. On the south edge each bus runs from bit 0 at the west. The AXI4-Lite pins
+are 0.48 um apart and the pins around ``core_clk`` 0.96 um apart. Each port's
+MAC pins take the width of its lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Receive pins, x (um)
+     - Transmit pins, x (um)
+   * - 0
+     - 5.484 to 29.868
+     - 30.828 to 54.300
+   * - 1
+     - 63.804 to 88.188
+     - 89.148 to 112.620
+   * - 2
+     - 122.124 to 146.508
+     - 147.468 to 170.940
+   * - 3
+     - 180.444 to 204.828
+     - 205.788 to 229.260
+   * - 4
+     - 238.764 to 263.148
+     - 264.108 to 287.580
+   * - 5
+     - 297.084 to 321.468
+     - 322.428 to 345.900
+   * - 6
+     - 355.404 to 379.788
+     - 380.748 to 404.220
+   * - 7
+     - 413.724 to 438.108
+     - 439.068 to 462.540
+
+Clocks
+------
+
+You drive four kinds of clock into the block and take one out. The block
+builds its own trees behind each pin.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Edge
+     - Frequency
      - What the block expects
+     - In ``shift``
    * - ``core_clk``
      - north, centre
-     - 1228.8 MHz from the instrument timing PLL, with its jitter inside the
-       setup uncertainty of the document Specification
+     - 1228.8 MHz
+     - the instrument timing clock, with its jitter inside the setup
+       uncertainty of 25 ps
+     - replaced by ``scan_clk`` at the root
    * - ``rx_clk0`` to ``rx_clk7``
      - south, under each lane
+     - 390.625 MHz
      - each MAC's receive clock, asynchronous to every other clock
+     - replaced by ``scan_clk`` under each lane
    * - ``tx_clk``
      - south, centre
+     - 390.625 MHz
      - the MACs' shared transmit clock, asynchronous
+     - replaced by ``scan_clk`` at the south centre
    * - ``scan_clk``
-     - north
-     - the shift clock, used only when ``scan_mode`` is 1
+     - north, beside ``core_clk``
+     - 100 MHz
+     - the shift clock
+     - clocks every register
    * - ``cfg_clk_out`` (output)
      - north
+     - 614.4 MHz
      - ``cfg_clk``, made from ``core_clk`` by a clock gate that is open every
        other cycle, so it is high for 406.9 ps of its 1627.6 ps period
+     - carries ``scan_clk``
 
-Clock your AXI4-Lite side from ``cfg_clk_out``. The AXI4-Lite budgets are
-taken against ``cfg_clk`` as it leaves the block on that pin, so the block's
-own insertion to the pin is inside them. ``cfg_clk_out`` stops low while
-``core_rst_n`` is asserted and starts again after its release, so the host
-fabric must tolerate a stopped clock during a core reset.
+Latency at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block builds its own clock trees. Its insertion and skew limits are in
-the Targets of the document Specification and its routed figures in the
-Liberty views.
-
-Resets at the boundary
-----------------------
-
-The five kinds of reset (``core_rst_n``, ``cfg_rst_n``, ``rx_rst_n0`` to
-``rx_rst_n7`` and ``tx_rst_n``) are asynchronous, active low, and synchronized
-inside the block. You may assert and release them in any order and at any
-time, alone or together. Each must be held at least for the minimum length
-given in the section Resets of the document Interface. No port accepts a
-transfer while the logic behind it is in reset.
-
-Pins
-----
-
-The section Pins of the document Specification gives the order of the pins on
-each edge. In short:
-
-- The north edge carries ``core_clk`` at the centre, the test pins and
-  ``frame_sync`` beside it, and the AXI4-Lite pins with ``cfg_rst_n`` and
-  ``cfg_clk_out`` on either side.
-- The south edge carries each port's MAC pins directly under its lane, port
-  0 at the west, with ``tx_clk`` and ``tx_rst_n`` at the centre.
-- The west and east edges carry the scan inputs and outputs.
-
-Signal pins are on M5 at the north and south edges and on M4 at the west and
-east edges. Place the MACs south of the block, in port order, so that their
-wires run straight up to the pins. The host fabric and the instrument timing
-connect from the north.
-
-Power
------
-
-The block's supply pins are its M9 straps, VDD and VSS, each rail repeating
-every 8.64 um across the whole block. The block assumes one 50 um bump array
-for each rail, the VSS array shifted by half a pitch in both directions, with
-16 um pads landing on those straps. Such a pad lies over straps of both
-rails wherever you place the arrays.
-
-The IR budget of 2% per rail runs from the bumps to the cells and is spent
-wholly inside the block, 0.5% in the lanes and 1.5% in the top. The drop in
-the package and above the bumps is outside it. The figures rest on 2.5 mW for
-each SRAM and on the activity of the sustained workload run.
-
-Because M8 and M9 hold the block's power and every lower layer its signals,
-route no chip signal over the block.
-
-Scan
-----
-
-The block has six scan chains, stitched by location after placement. Chains
-0 to 3 enter at the west edge, run through all eight lanes from west to east
-and leave at the east edge. Chains 4 and 5 run through the top's own flops
-and enter and leave the same way in the strip. On the routed block, chains 0 to 3
-are 18,136 to 18,144 flops long and chains 4 and 5 are 4,162 each, 80,892
-flops in all.
+The Liberty views give the insertion behind each clock pin as the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the pin. The figures
+below are the rising edge at zero input slew, from the views of ``make
+top-abstract`` at commit ``43e82c0`` on the routed top of the record Top
+clock tree, routing and ECO.
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Use
-   * - ``scan_mode``
-     - 1 in test. Selects ``scan_clk`` on every clock and holds every reset
-       inactive.
-   * - ``scan_en``
-     - 1 to shift. Also opens every clock gate, ``cfg_clk``'s included.
-   * - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - chain inputs and outputs, on ``scan_clk``
-   * - ``scan_clk``
-     - shift clock, 100 MHz
+     - SS, min to max (ps)
+     - TT, min to max (ps)
+     - FF, min to max (ps)
+   * - ``core_clk``
+     - 344.3 to 471.6
+     - 244.7 to 345.4
+     - 188.4 to 283.2
+   * - ``rx_clk0`` to ``rx_clk7``
+     - 171.0 to 189.0
+     - 128.8 to 142.0
+     - 105.3 to 115.4
+   * - ``tx_clk``
+     - 263.7 to 287.1
+     - 197.5 to 216.0
+     - 160.6 to 175.9
 
-Only shift is a constrained mode. A capture cycle (``scan_mode`` 1,
-``scan_en`` 0) is not timed by the block's constraints, so capture at
-``scan_clk`` speed must be timed or avoided by the chip's test plan. In
-functional use you tie ``scan_mode`` and ``scan_en`` to 0.
+The specification's Clock tree budget places every ``core_clk`` register at
+450 to 500 ps at SS and 270 to 300 ps at FF, with an insertion limit of
+595 ps. The trunk was rebuilt after these views were written. Its routed
+``core_clk`` registers arrive at 415.6 to 487.1 ps at SS and 238.7 to
+317.2 ps at FF, with a block-wide skew of 71.5 ps and 78.6 ps, and
+``cfg_clk`` reaches its registers at 401.2 ps at SS (record Top clock trunk
+against the clock tree budget, ``make check-clocks`` at ``6e479d2``). The
+Liberty views have not been written again for that trunk. The routed
+arrivals still miss the budget table by more than its 20 ps at the lane
+gates, three lane pins and four regions, as that record lists.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+Clock your AXI4-Lite side from ``cfg_clk_out``. The Liberty views give the
+arc from ``core_clk`` to ``cfg_clk_out`` at zero input slew and the pin's own
+load as below (``make top-abstract`` at ``43e82c0``). The block's AXI4-Lite
+budgets count from the mean arrival of ``cfg_clk`` at the block's own
+registers. On the same layout ``cfg_clk`` reached those registers at up to
+399 ps at SS (``make check-clocks``, as the Targets of the document
+Specification give it), close to the forwarded edge at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` to ``cfg_clk_out``, rise, early and late (ps)
+   * - SS
+     - 397.6 and 420.3
+   * - TT
+     - 283.0 and 297.6
+   * - FF
+     - 217.7 and 228.1
+
+``cfg_clk_out`` stops low while ``core_rst_n`` is asserted and starts again
+after its release, so your host fabric must tolerate a stopped clock during a
+core reset. In ``shift`` it carries ``scan_clk``.
+
+Resets
+------
+
+The resets are asynchronous, active low and synchronized inside the block in
+every domain that uses them. You may assert and release them in any order and
+at any time, alone or together. Each must be held at least as long as the
+table below, which is that of the section Resets of the document Interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum length
+     - What it clears
+   * - ``core_rst_n``
+     - 64 ``core_clk`` cycles
+     - the core logic of the top and of every lane, and both sides of every
+       receive FIFO
+   * - ``cfg_rst_n``
+     - 32 ``cfg_clk`` cycles
+     - the host interface and every configuration register
+   * - ``rx_rst_n0`` to ``rx_rst_n7``
+     - 16 ``rx_clk{k}`` cycles
+     - both sides of lane k's receive FIFO
+   * - ``tx_rst_n``
+     - 16 ``tx_clk`` cycles
+     - both sides of every lane's transmit FIFO
+
+Although the order is free, two releases take effect later than the pin.
+The internal configuration reset is held until ``cfg_clk`` has run 16 cycles
+after both ``cfg_rst_n`` and ``core_rst_n`` are released, and a lane's clock
+gate stays open for 64 ``core_clk`` cycles after any reset that reaches the
+lane is released. No port accepts a transfer while the logic behind it is in
+reset. In ``shift`` mode ``scan_mode`` holds every reset inactive.
+
+The constraints time each raw reset from its pin to the first synchronizer
+stage within one ``core_clk`` period (813.8 ps), without the clock's latency
+and without a hold check, so you may drive the resets from any clock domain
+or from none.
+
+Port budgets
+------------
+
+The block's functional constraints (``constraints/due_top.func.sdc``) give
+every port the part of its cycle that lies outside the block. Each input is
+driven by a ``BUFx4_ASAP7_75t_R``, each output drives 5 fF and each AXI4-Lite
+output 10 fF. An input delay is the time after the clock edge at which your
+data arrives, an output delay the time before the next edge that your logic
+needs it, both counted from the clock's mean arrival at the block's
+registers. The minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - Instrument timing
+     - ``frame_sync``
+     - ``core_clk``
+     - 325
+     -
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``cfg_clk``
+     - 895
+     - 895
+   * - MAC receive, port k
+     - ``rx{k}_axis_tdata``, ``tkeep``, ``tvalid``, ``tlast``, ``tuser``
+       in, ``rx{k}_axis_tready`` out
+     - ``rx_clk{k}``
+     - 1,150
+     - 1,150
+   * - MAC transmit
+     - ``tx{k}_axis_tready`` in, ``tx{k}_axis_tdata``, ``tkeep``,
+       ``tvalid``, ``tlast`` out
+     - ``tx_clk``
+     - 1,150
+     - 1,150
+   * - Scan, in ``func``
+     - ``scan_in``, ``scan_out``
+     - ``core_clk``
+     - 100, held static
+     - 100, not read
+   * - Every other port but the clocks and test pins, in ``shift``
+     - all
+     - ``scan_clk``
+     - 3,000
+     - 3,000
+
+A few paths carry bounds of their own:
+
+- Each ``rx{k}_axis_tvalid`` also enters a ``core_clk`` synchronizer that
+  keeps the lane's clock gate open. It is bounded by one ``rx_clk`` period
+  (2,560 ps), input delay included, without a hold check.
+- The raw resets force the MAC handshakes (``rx{k}_axis_tready``,
+  ``tx{k}_axis_tvalid``) low within 2,560 ps and the AXI4-Lite handshakes
+  (``awready``, ``wready``, ``arready``, ``bvalid``, ``rvalid``) within
+  1,627.6 ps.
+- At the MAC inputs the data may change at the clock edge, and the block
+  meets hold there on its own.
+
+The clock uncertainties are 25 ps of setup on ``core_clk``, 50 ps on
+``cfg_clk``, 75 ps on ``rx_clk`` and ``tx_clk`` and 100 ps on ``scan_clk``,
+and 10 ps of hold on every clock. Every cell and wire is derated by 5%, and
+the SRAMs by 10%.
+
+Scan and the shift mode
+-----------------------
+
+The block has six scan chains, stitched by location after placement. Chains
+0 to 3 enter at the west edge, run through all eight lanes from west to east
+and leave at the east edge. Chains 4 and 5 run through the top's own flops in
+the strip. The lengths below are those traced in the routed netlists by
+``make check-scan-shift-top`` at commit ``44d6820``, which shifted every chain
+through its full length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan flops
+     - Lockup latches
+   * - 0
+     - 18,136
+     - 32
+   * - 1
+     - 18,144
+     - 24
+   * - 2
+     - 18,144
+     - 8
+   * - 3
+     - 18,144
+     - 8
+   * - 4
+     - 4,162
+     - 10
+   * - 5
+     - 4,162
+     - 3
+   * - all
+     - 80,892
+     - 85
+
+No chain inverts, every flop of the block is on a chain, and every clock gate
+has its test enable on ``scan_en``. A full load or unload takes 18,144
+``scan_clk`` cycles, the length of the longest chain.
+
+To shift, set up the tester as the shift constraints
+(``constraints/due_top.shift.sdc``) assume:
+
+- hold ``scan_mode`` and ``scan_en`` at 1,
+- drive ``scan_clk`` at 100 MHz (10 ns),
+- apply ``scan_in`` and every other input within 3.0 ns of ``scan_clk`` and
+  read ``scan_out`` and every other output 3.0 ns before the next edge.
+
+``scan_mode`` at 1 selects ``scan_clk`` on every clock of the block and holds
+every reset inactive. ``scan_en`` at 1 shifts and opens every clock gate,
+``cfg_clk``'s included. Only shift is a constrained mode. A capture cycle
+(``scan_mode`` 1, ``scan_en`` 0) is not timed by the block's constraints, so
+your test plan must time capture at ``scan_clk`` speed or avoid it. In
+functional use tie ``scan_mode`` and ``scan_en`` to 0.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 54 for VDD and 54 for VSS, each
+1.6 um wide and repeating every 8.64 um across the whole block. Beneath them
+the grid runs as below (``flow/top/pdn.tcl`` and the lane's settings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Straps
+   * - top
+     - M1, M2
+     - rails on every row of the top's own regions
+   * - top
+     - M5
+     - 0.12 um, every 2.16 um, in the top's regions and over each SRAM's M4
+       supply pins
+   * - top
+     - M6
+     - 0.16 um, every 4.32 um, in the top's regions
+   * - top
+     - M7
+     - 0.544 um, every 8.64 um, across the lanes too, landing on their M6
+       pins
+   * - top
+     - M8, M9
+     - 1.6 um, every 8.64 um
+   * - lane
+     - M1, M2
+     - rails
+   * - lane
+     - M5, M6
+     - every 5.4 um, the M6 straps being the lane's supply pins
+
+The drop analysis assumed one bump array for each rail at a pitch of 50 um,
+with 16 um pads lying wholly over the block. The VDD array starts 25 um and
+the VSS array 50 um from the block's south-west corner, half a pitch apart
+in both directions, which gives 54 VDD bumps and 45 VSS bumps. Each pad lies
+over straps of both rails wherever you place the arrays. The analysis fed
+each rail at 432 and 380 points on the M9 straps under the pads, which
+``make top-sources`` wrote into ``signoff/due_top.sources.toml`` at commit
+``4d8e5e4``.
+
+Each rail may drop 2% from the bumps to any cell, 0.5% in the lanes
+(3.2 mV, from the lane's M6 pins) and 1.5% in the top (9.5 mV, from the bumps
+to the lanes' pins, its own cells and the SRAMs). ``make check-ir LEVEL=top``
+adds the worst drop of each level, as if both lay on one path. The drop in
+the package and above the bumps is outside this budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - Static drop in a lane
+     - 0.32%
+     - 0.32%
+     - 0.5%
+     - lane sign-off run at ``4d8e5e4`` (record Sign-off runs)
+   * - Static drop in the top
+     - 0.74%
+     - 1.13%
+     - 1.5%
+     - top sign-off run at ``a6723c7`` (record Sign-off runs)
+   * - Sum of both levels
+     - 1.065%
+     - 1.453%
+     - 2%
+     - ``make check-ir LEVEL=top`` after the top's run (record Sign-off
+       runs, section Own checks)
+   * - Power, workload run at TT
+     - 124.6 mW, of which 112.4 mW in the lanes and SRAMs
+     -
+     -
+     - top sign-off run at ``a6723c7``
+
+The drops rest on 2.5 mW for each SRAM and on the activity of the testbench's
+``workload`` run.
+
+Layers, keep-outs and channels
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Clock trees
+     - Supply
+   * - lane
+     - M2 to M6
+     - M4 to M6
+     - M1, M2, M5, M6
+   * - top
+     - M2 to M7
+     - M4 to M7
+     - M1, M2, M5 to M9
+
+The top crosses a lane only on M7, and runs its east to west signals in the
+strip above the lanes, over the SRAM row and in the south margin. Inside the
+block the floorplan keeps these rules:
+
+- Lanes stand 8.1 um apart, within the specification's 10 um. Row pieces
+  under 10 um get no cells, so the channels between lanes carry wires only.
+- Every macro has a halo of 1 um.
+- Each pair of banks faces a pin channel of 16 um, which is held to 50%
+  placement density so that hold buffers and pin escapes find room.
+- The south margin is a soft keep-out, kept for the port clock multiplexers
+  and the ``tx_clk`` tree.
+- The crossbar's centre registers are held in a region of 14.7 x 21.0 um in
+  the middle of the centre gap (log of ``make top-floorplan`` in the run of
+  the record Top clock tree, routing and ECO).
+
+What the views do not model
+---------------------------
+
+- The SRAMs are the kit's fakeram views, with typical timing only. The
+  constraints derate them by 10% at every corner, and every figure that
+  involves an SRAM is an estimate. You must time the chip with real
+  memories' views before sign-off.
+- The GDS holds no SRAM layout. LVS takes each SRAM as its LEF pins.
+- The kit has no LVS deck, so LVS traces the GDS's wires to the cells' pins
+  and extracts no device. DRC was run on 273 of the top's 1,363 windows and
+  on 36 of the lane's 120 (record Sign-off runs).
+- The three SPEF files come from the kit's single set of extraction rules.
+- Capture in test mode is not constrained (see Scan and the shift mode).
 
 What the block assumes
 ----------------------
@@ -175,9 +581,4 @@ What the block assumes
 - A MAC takes a transfer whenever ``tready`` is high and keeps ``tvalid``
   stable until it is taken, as AXI4-Stream requires. The block lowers
   ``rx{k}_axis_tready`` only in reset and when the receive FIFO is full.
-- The port budgets of the Targets in the document Specification hold at the
-  block's pins. Each port is constrained with a ``BUFx4_ASAP7_75t_R``
-  driver and a 5 fF load, and the AXI4-Lite outputs with 10 fF.
-- At the MAC inputs the data may change at the clock edge. The block meets
-  hold there on its own.
 - ``scan_mode`` and ``scan_en`` are static in functional use.
