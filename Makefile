@@ -212,24 +212,37 @@ lane-signoff-layout: $(LANE_FINAL).gds
 
 # Hand-off views of each level, gathered in build/views
 # The lane gives LEF, Liberty at three corners, GDS, DEF, netlist, SPEF and its
-# constraints, and the top the same with its own abstracts for the chip.
+# constraints, and the top the same with its own abstracts for the chip. The
+# lane's views are copies of the files that sign-off and the top's layout read,
+# and each folder is emptied first, so that no view of an earlier build stays.
 VIEWS := build/views
 TOP_FINAL := build/top/final/due_top
 .PHONY: lane-handoff top-handoff
+LANE_VIEW_FILES = $(LANE_FINAL).gds $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) \
+  $(LANE)/abstract/due_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/due_lane_$(corner).lib) \
+  constraints/due_lane.func.sdc constraints/due_lane.shift.sdc
+TOP_VIEW_FILES = $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
+  build/top/abstract/due_top.lef $(foreach corner,SS TT FF,build/top/abstract/due_top_$(corner).lib) \
+  constraints/due_top.func.sdc constraints/due_top.shift.sdc
+
+# Notes carried by the manifest's rows
+# The kit's SRAM views have typical timing only and no layout.
+VIEWS_NOTES := 'due_top/*.lib=estimate: the SRAM timing is typical at every corner' \
+  'due_top/*.gds=the SRAM cells are empty, as the kit has no SRAM layout'
+
 views: lane-handoff top-handoff
+	python3 flow/views_manifest.py write $(VIEWS) $(VIEWS_NOTES)
 
 lane-handoff: lane-views
+	rm -rf $(VIEWS)/due_lane
 	@mkdir -p $(VIEWS)/due_lane
-	cp $(LANE_FINAL).gds $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) \
-	  $(LANE)/abstract/due_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/due_lane_$(corner).lib) \
-	  constraints/due_lane.func.sdc constraints/due_lane.shift.sdc $(VIEWS)/due_lane/
+	cp $(LANE_VIEW_FILES) $(VIEWS)/due_lane/
 	@ls -l $(VIEWS)/due_lane
 
 top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
+	rm -rf $(VIEWS)/due_top
 	@mkdir -p $(VIEWS)/due_top
-	cp $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
-	  build/top/abstract/due_top.lef $(foreach corner,SS TT FF,build/top/abstract/due_top_$(corner).lib) \
-	  constraints/due_top.func.sdc constraints/due_top.shift.sdc $(VIEWS)/due_top/
+	cp $(TOP_VIEW_FILES) $(VIEWS)/due_top/
 	@ls -l $(VIEWS)/due_top
 
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at the lane
