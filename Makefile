@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/top/top.mk
 include checks/checks.mk
+include checks/views.mk
 include checks/sim.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
