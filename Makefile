@@ -229,7 +229,8 @@ TOP_VIEW_FILES = $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corn
 # Notes carried by the manifest's rows
 # The kit's SRAM views have typical timing only and no layout.
 VIEWS_NOTES := 'due_top/*.lib=estimate: the SRAM timing is typical at every corner' \
-  'due_top/*.gds=the SRAM cells are empty, as the kit has no SRAM layout'
+  'due_top/*.gds=the SRAM cells are empty, as the kit has no SRAM layout' \
+  '*.spef=the same parasitics at every corner, as the extraction rules of the kit hold one corner'
 
 views: lane-handoff top-handoff
 	python3 flow/views_manifest.py write $(VIEWS) $(VIEWS_NOTES)

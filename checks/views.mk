@@ -80,7 +80,7 @@ check-views-case:
 	  echo "check-views-case: the check passed bad views, see $(VIEWS_CASE)/check.log" >&2; exit 1; fi
 	@grep -E '^(views|manifest): (FAIL|MISS)|^check-views: FAIL' $(VIEWS_CASE)/check.log
 	@for expected in 'FAIL parasitics due_lane TT: the SPEF was not read' 'FAIL timing due_lane SS: pins differ: 0 in the LEF alone' \
-	  'FAIL gds due_lane: pins differ: 0 in the LEF alone .*cfg_valid' 'manifest: FAIL 2 files differ'; do \
+	  'FAIL gds due_lane: pins differ: 0 in the LEF alone .*cfg_valid' 'manifest: FAIL .* due_lane/due_lane.lef, due_lane/due_lane_TT.spef'; do \
 	  grep -qE "$$expected" $(VIEWS_CASE)/check.log || \
 	    { echo "check-views-case: the check failed without '$$expected'" >&2; exit 1; }; \
 	done
