@@ -157,6 +157,16 @@ only. The record of each run is named in the last column.
      - 0
      - 5,996 um2 of the top's own cells
      - ``signoff.rst``
+   * - both levels, hand-off views read by ``make check-views``
+     - bf1b35a
+     - lane +57.7 at its ports; top -595.9 on the host ports of its
+       abstract (estimate)
+     - not run
+     - lane +30.1; top +73.3 (estimate)
+     -
+     - not run
+     - 24 files, 646,610,761 bytes
+     - ``views.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
