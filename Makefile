@@ -45,11 +45,22 @@ FORCE:
 all: lane-timing lane-abstract
 
 # Unit tests of the RTL
+# The scripts run side by side, and each one's output is printed when it ends.
+# Every script runs even when another fails.
+UNIT_TESTS := $(patsubst tests/unit/%/run.sh,unit-%,$(wildcard tests/unit/*/run.sh))
+UNIT_JOBS ?= 4
+.PHONY: $(UNIT_TESTS)
+
 test:
-	@found=0; for script in tests/unit/*/run.sh; do \
-	  [ -f "$$script" ] || continue; found=1; \
-	  echo "test: $$script"; bash "$$script" || exit 1; \
-	done; [ $$found = 1 ] || { echo "test: no unit test scripts found" >&2; exit 1; }
+	@[ -n "$(UNIT_TESTS)" ] || { echo "test: no unit test scripts found" >&2; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) --output-sync=target $(UNIT_TESTS) || \
+	  { echo "test: FAIL, see the scripts' lines above"; exit 1; }
+	@echo "test: every unit test script passed"
+
+$(UNIT_TESTS): unit-%:
+	@echo "test: tests/unit/$*/run.sh"
+	@start=$$(date +%s); bash tests/unit/$*/run.sh; status=$$?; \
+	  echo "test: tests/unit/$*/run.sh ended with status $$status in $$(( $$(date +%s) - start )) s"; exit $$status
 
 # Synthesis
 synth: lane-synth top-synth

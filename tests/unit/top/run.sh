@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/unit/top
 mkdir -p "$build"
 seed=${SEED:-1}
+threads=4
 failures=0
 
 # Take the four-state simulator's command from the tool settings
@@ -28,7 +29,7 @@ for bench in tb_verdict tb_time_base tb_schedule_reader tb_capture tb_top; do
 
   # Build and run in Verilator
   echo "running $bench in Verilator"
-  if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  if verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
        --top-module "$bench" -Mdir "$build/$bench" $files >"$log" 2>&1 \
      && timeout 600 "$build/$bench/V$bench" >>"$log" 2>&1 \
      && grep -q "^PASS $bench" "$log"; then
