@@ -157,6 +157,15 @@ only. The record of each run is named in the last column.
      - 0
      - 5,996 um2 of the top's own cells
      - ``signoff.rst``
+   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb)
+     - c73028d
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``ci.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;

@@ -1,0 +1,109 @@
+CI run time
+===========
+
+CI (``.ci/run``) took 2,493 to 2,640 s at the RTL freeze, against a goal of
+about 20 minutes. Both runs below were made on fresh clones with an empty
+``HOME`` and ``time .ci/run``. The first run was made at commit 11077fb and
+the second at c73028d, on the same 15-core machine, which other flows shared
+throughout. The one-minute load average was 10.2 over the first 38 minutes of
+the first run. For its last 22 minutes the two runs overlapped, and the load
+was 26 (peak 36). The second run saw a load of 24 on average. Note that both
+figures are therefore slower than on a quiet machine, the second one more so.
+
+Cause
+-----
+
+Every sign-off run that builds the block testbench (the benches at both
+levels, coverage at both levels and the mutants of the top) spent 20 to 30
+minutes compiling one C++ file on one core. Verilator inlines every task that
+the testbench's test dispatch calls, so the twelve tests became a single
+coroutine of 272,000 lines (``Vbench_due_top_tb__0.cpp``, 20 MB). No job
+count could split it. The benches also waited for the unit tests, which ran
+one script after the other and built the top's unit benches on one job each.
+
+Fix
+---
+
+- The testbench calls each test from a ``fork ... join`` of its own, so
+  that Verilator emits each test as its own function. The largest function
+  falls to 48,700 lines, and a bench build compiles in 5 minutes on four
+  jobs. The twelve runs of the new bench print exactly the same lines as
+  those of the old one, Verilator's own time and memory lines aside. The
+  four-state check passes on it too.
+- CI runs its steps in five chains side by side, each step into a log under
+  ``build/ci`` that is printed when the step ends. The four sign-off runs
+  start first at normal priority (mutants and coverage of the top on 8 jobs,
+  coverage of the lane on 3, each bench on 2). The unit tests, the lane's
+  layout chain and the four-state chain run at ``nice 10``.
+- ``make test`` runs the four unit test scripts side by side, and the top's
+  unit benches build on four jobs.
+
+Every step, run and bar is the same as before.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 11077fb (s)
+     - c73028d (s)
+   * - unit tests
+     - 577
+     - 991
+   * - sources and bench at both levels
+     - 2,018
+     - 741
+   * - coverage of the lane (sign-off's own time)
+     - 1,876
+     - 727
+   * - coverage at the top (sign-off's own time)
+     - 1,860
+     - 582
+   * - mutants at the top (sign-off's own time)
+     - 3,159
+     - 1,453
+   * - lane through global placement
+     - 71
+     - 229
+   * - lane equivalence
+     - 38
+     - 177
+   * - lane floorplan targets, and the bad lane
+     - 10, 13
+     - 33, 35
+   * - lane early sign-off
+     - 261
+     - 587
+   * - top synthesis and lane abstracts
+     - 344
+     - 291
+   * - top early sign-off
+     - 135
+     - 145
+   * - four-state simulation, bad host port, IR split case
+     - 8, 3, 0
+     - 28, 18, 1
+   * - whole run (``time``)
+     - 3,478
+     - 1,500
+
+In the first run the benches started only after the unit tests, and the
+mutants step waited for the rest of the run. In the second every step starts
+at once or follows its own chain, so a step's time now includes waiting for
+cores. The longest chain is now the mutants of the top (1,457 s), and the
+lane's layout chain ends close behind it (1,497 s). The two runs give the
+same verdicts and figures: 26 of 30 mutants caught overall, 18 of 20 in
+control logic with the same survivors, and at the top 100% of lines and
+99.88% of branches covered (99.81% of branches at the lane).
+
+What is open
+------------
+
+The second run is 25 minutes, not 20. It was measured only once, under
+heavy load, and the unit tests and the layout chain lost time at their lower
+priority. The mutants step still builds the mutated design with its full
+compile and then runs the mutants. No run was made on a quiet machine. The
+``lock`` check had nothing to compare in the clones, because they have no
+shared lock folder beside them, so it reported N/A in both runs.
