@@ -159,6 +159,8 @@ only. The record of each run is named in the last column.
      - ``signoff.rst``
    * - lane, matcher unit test of a header every cycle, 16, 32 and 48 entries
      - bf1b35a
+   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb)
+     - c73028d
      -
      -
      -
@@ -176,6 +178,8 @@ only. The record of each run is named in the last column.
      - not run
      - 24 files, 646,610,761 bytes
      - ``views.rst``
+     -
+     - ``ci.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
