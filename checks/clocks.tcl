@@ -308,7 +308,8 @@ foreach mode {func shift} {
         if {[regexp {u_(lane_gate\d|capture_gate|bank_gate)[./]u_icg$} $cell -> gate]} {
           incr taps
           set time [arrival [get_pins $cell/CLK] core_clk $scene]
-          lassign [budget_of taps $corner] low
+          set point [expr {[string match lane_gate* $gate] ? "lane_taps" : "taps"}]
+          lassign [budget_of $point $corner] low
           judge {abs($time - $low) <= $budget_tolerance} \
             [format "%-26s %-3s %6.1f ps at the tap, budget %d ps within %d ps" $gate $corner $time $low $budget_tolerance]
         }

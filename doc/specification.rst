@@ -467,7 +467,7 @@ the budget at SS, with the kit's RVT cells at a mid-table slew and load, is:
    * - period
      - 813.8 ps
    * - gate clock arrival (tap)
-     - + 200 ps
+     - + 220 ps
    * - enable flop clock arrival (leaf)
      - − 450 ps
    * - setup uncertainty
@@ -481,7 +481,7 @@ the budget at SS, with the kit's RVT cells at a mid-table slew and load, is:
    * - gate enable setup (``ICGx2``)
      - − 63 ps
    * - slack
-     - about 350 ps
+     - about 370 ps
 
 The slack falls by one picosecond for each picosecond by which a gate's clock
 arrives earlier than a lane tap, so the ``cfg_clk`` gate, nearest the root,
@@ -493,10 +493,10 @@ Clock tree budget
 
 The table below is the budget of ``core_clk`` latency from the block's
 ``core_clk`` pin, in the ``func`` mode at SS and FF. At SS it holds the trunk
-plan: 200 ps at the taps, 250 ps at the lane pins and 450 to 500 ps at the
-registers. The FF figures are the SS figures times 0.60, the ratio of the
-routed lane's mean ``core_clk`` insertion at FF to that at SS (115.7 ps and
-191.6 ps).
+plan: 200 ps at the capture and bank gates, 220 ps at the lane gates, 250 ps
+at the lane pins and 450 to 500 ps at the registers. The FF figures are the SS
+figures times 0.60, the ratio of the routed lane's mean ``core_clk`` insertion
+at FF to that at SS (115.7 ps and 191.6 ps).
 
 A region is named after the regional gate that clocks it. ``lane0`` to
 ``lane7`` hold the flops of that lane and the strip registers behind its
@@ -512,9 +512,13 @@ directly or through a local gate.
      - SS (ps)
      - FF (ps)
    * - ``taps``
-     - clock pin of each of the ten regional gates
+     - clock pin of the capture and bank gates
      - 200
      - 120
+   * - ``lane_taps``
+     - clock pin of each of the eight lane gates
+     - 220
+     - 132
    * - ``u_lane0``
      - ``core_clk`` pin of the lane
      - 250
@@ -556,6 +560,45 @@ directly or through a local gate.
      - registers and SRAM clock pins of the top region
      - 450 to 500
      - 270 to 300
+
+The lane gates were planned at 200 ps like the other taps. On the frozen
+floorplan they stand beside the lanes' clock pins, up to 204 um east or west
+of the root multiplexer and 67 um below it, and the routed trunk cannot bring
+them there. The table gives the stages of the routed top at SS with the trunk
+of ``flow/top/trunk.tcl`` (a root buffer, a centre buffer for each half of the
+strip, a buffer amid each half's four gates and one between each pair).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wire
+     - Arrival at SS (ps)
+   * - ``core_clk`` port to the root multiplexer's output
+     - 
+     - 65.7
+   * - root buffer (``BUFx16f``)
+     - 67 um down the centre
+     - 100.2
+   * - centre buffer of the west half (``BUFx24``)
+     - 118 um along the strip
+     - 146.1
+   * - buffer amid four gates (``BUFx24``)
+     - 29 um
+     - 188.3
+   * - buffer between two gates (``BUFx16f``)
+     - 29 um
+     - 224.6
+
+Each stage takes 25 to 37 ps with its wire, and no stage can go. A binary
+tree with a tap buffer at each gate put the gates at 246 to 250 ps, and one
+buffer for four gates over 176 um of wire gave 198 ps of slew at the far gate
+and arrivals of 208 to 244 ps. Larger root and pair buffers (``BUFx24``) made
+the gates 10 ps later, since each loads the stage before it more. The lane
+gates are therefore budgeted at 220 ps, and the 30 ps from a lane gate to its
+lane's pin is the gate's own delay with the wire down to the pin and any
+delay buffer that the tree puts there. The lane pins and every register window
+keep their plan.
 
 A pin must arrive within 20 ps of its figure. In a region, the earliest
 register may arrive at most 20 ps before the start of its window and the

@@ -40,6 +40,7 @@ set clock_buffers {
 }
 set clock_max_skew 30
 source tools/layout.tcl
+source flow/hold.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$clock_tree_options
 
 # Drive each lane's clock pin straight from its gate
@@ -100,11 +101,12 @@ report_regions $results/reports/cts_clocks_built.rpt $pins {SS FF} $lane_tables
 
 # Delay the early branches to the budget
 # The regional gates take 200 ps at SS, the lanes' clock pins 250 ps and the
-# registers of every region 450 to 500 ps, aimed at 465 ps. The top's taps,
+# registers of every region 450 to 500 ps, aimed at 484 ps. The top's taps,
 # the SRAM branches and the strip registers behind each lane gate get buffers
 # in front until their mean arrival at SS reaches that. cfg_clk keeps its
-# registers under its insertion limit of 420 ps. A buffer adds about 25 ps,
-# so a branch stops within half of that.
+# registers under its insertion limit of 420 ps. An LVT buffer adds about
+# 15 ps, so a branch stops within half of that. RVT buffers of 25 ps left the
+# banks' 67 ps of spread no place in their 90 ps window at both corners.
 proc mean_arrival {pins clock} {
   set times {}
   foreach iterm [lrange $pins 0 199] {
@@ -117,14 +119,14 @@ proc pad_branch {label load_pins pins clock target} {
   set step 0
   while {1} {
     set mean [mean_arrival $pins $clock]
-    if {$mean >= $target - 12.0 || $step >= 16} break
+    if {$mean >= $target - 7.0 || $step >= 24} break
     set net [[lindex $load_pins 0] getNet]
     set loads [lmap iterm $load_pins {$iterm getInst}]
     lassign [pin_xy [lindex $load_pins 0]] x y
     global_route -start_incremental
     $net setDoNotTouch 0
     foreach load $loads { $load setDoNotTouch 0 }
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
       -load_pins [lmap iterm $load_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
       -location [list $x $y] -buffer_name clock_delay_${label}_$step -net_name clock_delay_${label}_$step
     $net setDoNotTouch 1
@@ -143,7 +145,7 @@ proc pad_branch {label load_pins pins clock target} {
 }
 set tap_target 200.0
 set lane_pin_target 250.0
-set register_target 465.0
+set register_target 484.0
 
 # Delay the capture and bank gates to the taps' arrival
 foreach gate [list $capture_gate $bank_gate] {
@@ -211,9 +213,7 @@ report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 15
-set_dont_use $hold_cells
+repair_hold 15 10 $hold_cells
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose

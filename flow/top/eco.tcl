@@ -49,6 +49,10 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10
 set_dont_use $hold_cells
 
+# Mend the slews of hold cells on long wires
+# A weak delay cell in front of a long wire broke the slew limit once.
+repair_design -slew_margin 10
+
 # Legalize only the new and changed cells
 # Every cell that the repair left alone is locked, so that its wires stay.
 set changed {}

@@ -378,12 +378,14 @@ place_cell $cfg_gate [expr {$centre - 2.0}] $top_row
 place_enable $cfg_gate [expr {$centre - 6.0}] $top_row
 
 # Place the two centre gates, capture in the SRAM row and banks at the top of the strip
+# The bank gate stands west of the centre, where the strip's top is clear of
+# lane 4's descriptor SRAM.
 set capture_gate [[driver [[dict get $macros(capture) 0] findITerm clk]] getInst]
 place_cell $capture_gate [expr {$centre - 3.0}] [expr {$row_y + 1.0}]
 place_enable $capture_gate [expr {$centre - 7.0}] [expr {$row_y + 1.0}]
 set bank_gate [[driver [[dict get $macros(descriptor) 0] findITerm clk]] getInst]
-place_cell $bank_gate [expr {$centre + 3.0}] [expr {$row_y - 1.0}]
-place_enable $bank_gate [expr {$centre + 5.0}] [expr {$row_y - 1.0}]
+place_cell $bank_gate [expr {$centre - 3.0}] [expr {$row_y - 1.0}]
+place_enable $bank_gate [expr {$centre - 7.0}] [expr {$row_y - 1.0}]
 
 # Place the receive test muxes over their pins and the transmit mux at the centre
 set bottom_row [expr {$core_margin + 1.0}]

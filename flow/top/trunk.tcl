@@ -108,20 +108,26 @@ set trunk_centre [clock_buffer clock_trunk_centre $trunk_master $centre $strip_c
 # The gate's early place keeps cfg_clk's insertion short.
 move_pin [$cfg_gate findITerm CLK] $trunk_root
 
-# Drive four lane gates from each half of the strip
+# Drive the lane gates from each half of the strip
 # Each half has a centre buffer of its own, apart from the one for the taps,
-# and a buffer amid its four gates that drives them without taps. A binary
-# tree with a tap at each gate is two stages longer, which put the gates
-# 45 ps past their 200 ps at SS.
+# a buffer amid its four gates, and a buffer between each pair of gates, which
+# drives them without taps. A tap at each gate put the gates 45 ps past their
+# 200 ps at SS, and one buffer for four gates over 176 um of wire gave them
+# 198 ps of slew.
 foreach {side first last} {west 0 3 east 4 7} {
-  set gates [lrange $lane_gates $first $last]
-  set pins [lmap gate $gates {$gate findITerm CLK}]
+  set pins [lmap gate [lrange $lane_gates $first $last] {$gate findITerm CLK}]
   set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set strip_net [clock_buffer clock_trunk_centre_$side $strip_master $centre $strip_centre $trunk_root]
   set group_net [clock_buffer clock_trunk_lane${first}_lane$last $strip_master $x $strip_centre $strip_net]
-  foreach pin $pins {
-    move_pin $pin $group_net
+  foreach pair {0 2} {
+    set index [expr {$first + $pair}]
+    set pair_pins [lrange $pins $pair [expr {$pair + 1}]]
+    set pair_x [expr {([lindex $xs $pair] + [lindex $xs [expr {$pair + 1}]]) / 2.0}]
+    set pair_net [clock_buffer clock_trunk_lane${index}_lane[expr {$index + 1}] $trunk_master $pair_x $strip_centre $group_net]
+    foreach pin $pair_pins {
+      move_pin $pin $pair_net
+    }
   }
 }
 
