@@ -1,7 +1,8 @@
 # Top layout targets
 
 TOP_BUILD ?= build/top
-TOP_THREADS ?= 4
+# The top repeats exactly only at one thread count, the one its figures come from
+TOP_THREADS ?= 8
 TOP_NETLIST ?= $(TOP_BUILD)/synth/due_top.v
 TOP_SDC ?= constraints/due_top.func.sdc
 LANE_LEF ?= build/lane/abstract/due_lane.lef
