@@ -34,10 +34,11 @@ proc judge {condition message} {
   global failures
   if {[uplevel 1 [list expr $condition]]} {
     puts "check:   ok    $message"
-  } else {
-    puts "check:   MISS  $message"
-    incr failures
+    return 1
   }
+  puts "check:   MISS  $message"
+  incr failures
+  return 0
 }
 
 # Name the level's design, SRAMs and partitions, and its database
