@@ -147,8 +147,8 @@ at about 616 cells and 153 registers. It gave the lane 44,598 cells and
 so 16 was the allowed value nearest the plan, and it was set at commit
 ``e62b9d2``. At 32 entries the placed lane needed a core of 58.86 x 234.36 um
 (record Lane floorplan and placement, first pass), 64% over the planned
-8,200 um2. At 16 entries the routed lane of the frozen RTL is 50.22 x
-196.56 um (record Sign-off runs, section Lane). The lane's ports carry entry
+8,200 um2. At 16 entries the routed lane of the frozen RTL is 48.60 x
+191.16 um (section Lane outline). The lane's ports carry entry
 numbers in 6 bits and descriptor addresses in 7 bits, so every allowed value
 fits without a change of interface.
 
@@ -631,10 +631,10 @@ Lane outline
 ~~~~~~~~~~~~
 
 The lane is sized for 62% utilization of its final placed cells, scan flops,
-clock tree and repair buffers included. Until a lane has been routed, the
+clock tree, repair and hold cells included. Until a lane has been routed, the
 final cells are estimated as the scan netlist's cell area times 1.15. After
-the first routed lane the factor is replaced by the measured ratio of routed
-to scan-netlist cell area, and the outline is set again. A routed lane must
+a routed lane the factor is replaced by the measured ratio of routed to
+scan-netlist cell area, and the outline is set again. A routed lane must
 lie within 2 points of 62%, counting every placed cell but fill and decap,
 taps included, as sign-off counts them.
 
@@ -642,16 +642,27 @@ The plan estimated about 6,000 scan flops and 20,000 other cells, about
 4,400 um2, which at 1.15 and 62% gave about 8,200 um2 and an outline of 45 x
 182 um. The frozen RTL measures more. Its scan netlist holds 9,071 scan flops
 in 5,173.1 um2 of cells (log of ``make lane-floorplan`` on the RTL of
-``bf1b35a``), so the core is sized at 5,173.1 x 1.15 / 0.62 um2 and drawn
-49.14 x 195.48 um, and the lane's outline is 50.22 x 196.56 um. The routed
-lane fills 61.6% of its core (record Sign-off runs, section Lane).
+``bf1b35a``). At a factor of 1.15 the core was 49.14 x 195.48 um. Once the
+hold repair had been mended (record Hold cells), the routed lane held 5,588
+um2 of cells, 1.08 times its scan netlist, and filled 58.3% of that core. The
+core is therefore sized at 5,173.1 x 1.08 / 0.62 um2 and drawn 47.52 x 190.08
+um, and the lane's outline is 48.60 x 191.16 um, which the routed lane fills
+to 61.7% (``make check-utilization`` at commit ``f7fffb5``).
+
+Floorplan freeze
+~~~~~~~~~~~~~~~~
+
+The floorplan is frozen at commit ``2808af4``: the lane's outline of 48.60 x
+191.16 um and its pin order, the die of 454.464 x 282.960 um with the bands
+and macro places below, and the clock trunk of the section Clock tree budget.
+Any later change to them is a change to this specification.
 
 Die and bands
 ~~~~~~~~~~~~~
 
 The bands follow from the lane's outline. The figures below are those that
-``make top-floorplan`` printed in the run of the record Top clock tree,
-routing and ECO, on the RTL of ``bf1b35a``.
+``make top-floorplan`` printed at commit ``2808af4``, on the RTL of
+``bf1b35a``.
 
 .. list-table::
    :header-rows: 1
@@ -664,8 +675,8 @@ routing and ECO, on the RTL of ``bf1b35a``.
      - MAC pins routed straight up into the lanes, ``rx_clk`` test
        multiplexers under each lane, the ``tx_clk`` tree
    * - lanes
-     - 196.56 um
-     - ``u_lane0`` to ``u_lane7`` with channels of 8.1 um between them
+     - 191.16 um
+     - ``u_lane0`` to ``u_lane7`` with channels of 7.992 um between them
    * - strip
      - 32.40 um
      - trunk and regional gates, and over each lane its descriptor SRAM,
@@ -675,17 +686,17 @@ routing and ECO, on the RTL of ``bf1b35a``.
      - 8 capture banks and 4 schedule banks in pairs, the schedule banks
        nearest the centre, and a centre gap
    * - north margin
-     - 5.84 um
+     - 4.76 um
      - north pins
 
 The sizes are derived as follows.
 
-- The width is 2 x 4.752 um of side margin, 8 lanes of 50.22 um and 7
-  channels of 8.1 um (a lane pitch of 58.32 um), which the 0.432 um macro
-  grid rounds up to 468.288 um. Channels are at most 10 um. A channel
+- The width is 2 x 4.752 um of side margin, 8 lanes of 48.60 um and 7
+  channels of 7.992 um (a lane pitch of 56.592 um), which the 0.432 um macro
+  grid rounds up to 454.464 um. Channels are at most 10 um. A channel
   carries wires only, because row pieces under 10 um get no cells.
-- The height is 8.64 + 196.56 + 32.4 + 46 + 5 um, 288.6 um, which the
-  2.16 um row grid rounds to 289.440 um, 1.618:1. The rounding goes to the
+- The height is 8.64 + 191.16 + 32.4 + 46 + 5 um, 283.2 um, which the
+  2.16 um row grid rounds to 282.960 um, 1.606:1. The rounding comes off the
   north margin.
 - The strip holds the 21.6 um descriptor SRAM at its top, 2.16 um under the
   SRAM row. Below it a channel of 8.64 um, halo included, carries the lane's
@@ -693,7 +704,7 @@ The sizes are derived as follows.
 - The SRAM row holds the 42 um bank with 2 um above and below for its 1 um
   halo.
 - The two banks of a pair face their pin edges towards a shared channel of
-  16 um. Three pairs on each side leave a centre gap of 159.1 um for the
+  16 um. Three pairs on each side leave a centre gap of 145.28 um for the
   clock root, the time base, the host interface and the crossbar's centre
   registers.
 
@@ -811,9 +822,10 @@ straps. M7 straps land on the lanes' M6 pins.
 The chip's bumps are taken as one 50 um array for each rail, the VSS array
 shifted from the VDD array by half a pitch in both directions. Each rail
 then has one bump for every 2,500 um2. With 16 um pads that must lie wholly
-over the die of 468.288 x 289.440 um, that makes 54 VDD bumps and 45 VSS
+over the die of 454.464 x 282.960 um, that makes 45 VDD bumps and 40 VSS
 bumps, the VDD array starting 25 um and the VSS array 50 um from the die's
-south-west corner (``flow/top/pdn.tcl``). The M9 straps of each rail
+south-west corner (``flow/top/pdn.tcl``). The VDD array's sixth row, at
+275 um, would reach 0.04 um past the die's north edge and is left out. The M9 straps of each rail
 repeat every 8.64 um, dense enough that every pad lies over
 straps of both rails, so the arrays need no alignment with the grid. The
 sign-off sources are placed on the strap footprint under each pad.
@@ -1026,13 +1038,13 @@ RTL freeze
 The RTL is frozen at commit ``bf1b35a``. From then on the testbench,
 constraints and layout may change, and an RTL change needs a failing test or
 a report as its reason. At the freeze the lane has 26,240 cells and 9,071
-registers after synthesis, with ``MATCH_ENTRIES`` at 16, and 34,128 placed
-instances once routed. The top has 23,060 cells of its own and 8,324
-registers after synthesis, besides its eight lanes and 20 SRAMs. The routed
-lane's outline is 50.22 x 196.56 um and the die is 468.288 x 289.440 um,
-larger than the plan's 45 x 182 um and about 427 x 270 um, because the
-floorplan sizes the lane from the scan netlist's own cell area, times 1.15
-and at 62%. The section Levels and names gives the sources of these counts. Coverage runs in CI from the
+registers after synthesis, with ``MATCH_ENTRIES`` at 16, and 30,015 placed
+instances once routed (record Hold cells). The top has 23,060 cells of its
+own and 8,324 registers after synthesis, besides its eight lanes and 20
+SRAMs. The routed lane's outline is 48.60 x 191.16 um and the die is 454.464
+x 282.960 um, larger than the plan's 45 x 182 um and about 427 x 270 um,
+because the floorplan sizes the lane from the scan netlist's own cell area,
+times 1.08 and at 62%. The section Levels and names gives the sources of these counts. Coverage runs in CI from the
 freeze on.
 
 Targets
