@@ -10,9 +10,9 @@ clocking, floorplan and budgets in the document Specification. This page
 tells you how to place, supply, connect, time and test the block.
 
 Every figure on this page names the run that made it. Figures of the layout
-are those of the last recorded runs on the RTL frozen at commit ``bf1b35a``.
-Where a figure comes from a view or log rather than from a run record, the
-make target and commit are given.
+are those of the layout of commit ``eb2908b``, on the RTL frozen at commit
+``bf1b35a``, with the make target that printed or wrote each one. Figures
+that come from an earlier layout say so and name their record.
 
 Views
 -----
@@ -62,21 +62,18 @@ Outline and placement
      - Value
      - Run
    * - Outline
-     - 468.288 x 289.440 um
-     - record Top clock tree, routing and ECO
+     - 454.464 x 282.960 um
+     - LEF of ``make top-abstract``, layout of commit ``eb2908b``
    * - Lane outline, eight times inside
-     - 50.22 x 196.56 um
-     - record Sign-off runs, section Lane
-   * - Placed instances, top and eight lanes
-     - 311,127, of which 38,103 in the top and 34,128 in each lane
-     - record Top clock tree, routing and ECO
-   * - Hold cells in each lane
-     - 5,675
-     - record Top clock tree, routing and ECO
-   * - Hold cells added by the top's ECO stage
-     - 866
-     - record Top clock trunk against the clock tree budget (``make top-gds``
-       at ``6e479d2``)
+     - 48.60 x 191.16 um
+     - log of ``make top-floorplan``, layout of commit ``eb2908b``
+   * - Placed logic instances, top and eight lanes (fill, decap and taps
+       aside)
+     - 283,014, of which 42,894 in the top and 30,015 in each lane
+     - record Hold cells
+   * - Hold cells among them
+     - 11,818 in the top and 1,604 in each lane
+     - record Hold cells
 
 The LEF marks M1 to M9 and the threshold-voltage implant layers as obstructed
 over the whole outline, so route no chip signal over the block. Place the
@@ -88,9 +85,10 @@ Pins
 ----
 
 The pins lie on the die edge, each 0.024 um wide and 0.084 um deep. The
-positions below are read from the LEF of ``make top-abstract`` at commit
-``43e82c0`` and follow from ``flow/top/floorplan.tcl``. They are measured
-from the block's south-west corner.
+positions below are pin centres, read from the LEF that ``make
+top-abstract`` wrote from the layout of commit ``eb2908b``, and follow from
+``flow/top/floorplan.tcl``. They are measured from the block's south-west
+corner.
 
 .. list-table::
    :header-rows: 1
@@ -101,36 +99,37 @@ from the block's south-west corner.
      - Order, west to east or south to north
    * - north
      - M5
-     - 122, from x = 200.556 to 264.876 um
+     - 122, from x = 193.644 to 257.964 um
      - ``s_axil_bresp``, ``bready``, ``bvalid``, ``wstrb``, ``wdata``,
        ``wready``, ``wvalid``, ``awaddr``, ``awready``, ``awvalid``,
        ``cfg_rst_n``, then ``core_rst_n``, ``frame_sync``, ``core_clk``
-       (x = 234.156 um), ``scan_clk``, ``scan_en``, ``scan_mode``, then
+       (x = 227.244 um), ``scan_clk``, ``scan_en``, ``scan_mode``, then
        ``cfg_clk_out``, ``s_axil_arvalid``, ``arready``, ``araddr``,
        ``rvalid``, ``rready``, ``rdata``, ``rresp``
    * - south
      - M5
-     - 1,226, from x = 5.484 to 462.540 um
+     - 1,226, from x = 5.436 to 448.812 um
      - for each port k, under lane k: ``rx{k}_axis_tdata``, ``tkeep``,
        ``tvalid``, ``tready``, ``tlast``, ``tuser``, ``rx_rst_n{k}``,
        ``rx_clk{k}``, then ``tx{k}_axis_tdata``, ``tkeep``, ``tvalid``,
-       ``tready``, ``tlast``. ``tx_clk`` (x = 234.156 um) and ``tx_rst_n``
-       (x = 235.116 um) lie between ports 3 and 4.
+       ``tready``, ``tlast``. ``tx_clk`` (x = 227.244 um) and ``tx_rst_n``
+       (x = 228.204 um) lie between ports 3 and 4.
    * - west
      - M4
      - 6
-     - ``scan_in[0]`` to ``scan_in[3]`` at y = 33.612, 82.476, 131.388 and
-       180.252 um, level with lane 0's chain inputs, then ``scan_in[4]`` and
-       ``scan_in[5]`` at y = 221.388 and 222.348 um in the strip
+     - ``scan_in[0]`` to ``scan_in[3]`` at y = 32.940, 80.460, 127.980 and
+       175.500 um, level with lane 0's chain inputs, then ``scan_in[4]`` and
+       ``scan_in[5]`` at y = 216.012 and 216.972 um in the strip
    * - east
      - M4
      - 6
      - ``scan_out[0]`` to ``scan_out[5]`` at the same heights as the inputs
 
 On the north edge each bus runs outward from ``core_clk``, its highest bit
-nearest the centre. On the south edge each bus runs from bit 0 at the west. The AXI4-Lite pins
-are 0.48 um apart and the pins around ``core_clk`` 0.96 um apart. Each port's
-MAC pins take the width of its lane:
+nearest the centre. On the south edge each bus runs from bit 0 at the west.
+The AXI4-Lite pins are 0.48 um apart and the pins around ``core_clk``
+0.96 um apart. The MAC pins are 0.288 to 0.336 um apart, each under its
+lane's own pin, so each port's MAC pins take the width of its lane:
 
 .. list-table::
    :header-rows: 1
@@ -139,29 +138,29 @@ MAC pins take the width of its lane:
      - Receive pins, x (um)
      - Transmit pins, x (um)
    * - 0
-     - 5.484 to 29.868
-     - 30.828 to 54.300
+     - 5.436 to 29.052
+     - 29.964 to 52.668
    * - 1
-     - 63.804 to 88.188
-     - 89.148 to 112.620
+     - 62.028 to 85.644
+     - 86.556 to 109.260
    * - 2
-     - 122.124 to 146.508
-     - 147.468 to 170.940
+     - 118.620 to 142.236
+     - 143.148 to 165.852
    * - 3
-     - 180.444 to 204.828
-     - 205.788 to 229.260
+     - 175.212 to 198.828
+     - 199.740 to 222.444
    * - 4
-     - 238.764 to 263.148
-     - 264.108 to 287.580
+     - 231.804 to 255.420
+     - 256.332 to 279.036
    * - 5
-     - 297.084 to 321.468
-     - 322.428 to 345.900
+     - 288.396 to 312.012
+     - 312.924 to 335.628
    * - 6
-     - 355.404 to 379.788
-     - 380.748 to 404.220
+     - 344.988 to 368.604
+     - 369.516 to 392.220
    * - 7
-     - 413.724 to 438.108
-     - 439.068 to 462.540
+     - 401.580 to 425.196
+     - 426.108 to 448.812
 
 Clocks
 ------
@@ -210,9 +209,8 @@ Latency at the clock pins
 
 The Liberty views give the insertion behind each clock pin as the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the pin. The figures
-below are the rising edge at zero input slew, from the views of ``make
-top-abstract`` at commit ``43e82c0`` on the routed top of the record Top
-clock tree, routing and ECO.
+below are the rising edge at zero input slew, from the views that ``make
+top-abstract`` wrote from the layout of commit ``eb2908b``.
 
 .. list-table::
    :header-rows: 1
@@ -222,39 +220,79 @@ clock tree, routing and ECO.
      - TT, min to max (ps)
      - FF, min to max (ps)
    * - ``core_clk``
-     - 344.3 to 471.6
-     - 244.7 to 345.4
-     - 188.4 to 283.2
+     - 347.8 to 516.2
+     - 251.9 to 382.2
+     - 197.1 to 306.6
    * - ``rx_clk0`` to ``rx_clk7``
-     - 171.0 to 189.0
-     - 128.8 to 142.0
-     - 105.3 to 115.4
+     - 168.1 to 187.2
+     - 126.1 to 140.3
+     - 102.6 to 114.1
    * - ``tx_clk``
-     - 263.7 to 287.1
-     - 197.5 to 216.0
-     - 160.6 to 175.9
+     - 278.1 to 303.6
+     - 208.1 to 227.5
+     - 168.6 to 184.8
 
-The specification's Clock tree budget places every ``core_clk`` register at
-450 to 500 ps at SS and 270 to 300 ps at FF, with an insertion limit of
-595 ps. The trunk was rebuilt after these views were written. Its routed
-``core_clk`` registers arrive at 415.6 to 487.1 ps at SS and 238.7 to
-317.2 ps at FF, with a block-wide skew of 71.5 ps and 78.6 ps, and
-``cfg_clk`` reaches its registers at 401.2 ps at SS (record Top clock trunk
-against the clock tree budget, ``make check-clocks`` at ``6e479d2``). The
-Liberty views have not been written again for that trunk. The routed
-arrivals still miss the budget table by more than its 20 ps at the lane
-gates, three lane pins and four regions, as that record lists.
+These ranges are the view's own, for timing the chip. The budget below is
+judged instead by the clock check on the routed tree, which takes each
+latency midway between its early and late arrival.
+
+The specification's section Clock tree budget places the capture and bank
+gates at 200 ps, the lane gates at 220 ps, the lanes' ``core_clk`` pins at
+250 ps and every ``core_clk`` register at 450 to 500 ps at SS, each within
+20 ps, and limits the insertion to 595 ps. ``make check-clocks`` passes on
+the layout of commit ``eb2908b``. It measured the routed tree as below, with
+the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed
+     - Budget or limit
+   * - capture and bank gates, SS
+     - 201.4 and 202.3 ps
+     - 200 ps
+   * - lane gates, SS
+     - 224.7 to 226.4 ps
+     - 220 ps
+   * - lanes' ``core_clk`` pins, SS
+     - 243.8 to 245.7 ps
+     - 250 ps
+   * - ``core_clk`` registers, SS
+     - 436.5 to 509.5 ps
+     - 450 to 500 ps in every region
+   * - ``core_clk`` registers, FF
+     - 255.1 to 302.7 ps
+     - 270 to 300 ps in every region
+   * - ``core_clk`` insertion, worst corner
+     - 509.5 ps
+     - 595 ps
+   * - ``core_clk`` skew, worst corner
+     - 73.0 ps
+     - 100 ps
+   * - ``cfg_clk`` insertion, worst corner
+     - 399.6 ps
+     - 420 ps
+   * - ``rx_clk0`` to ``rx_clk7`` insertion, worst corner
+     - 207.5 ps
+     - 595 ps
+   * - ``tx_clk`` insertion, worst corner
+     - 314.8 ps
+     - 595 ps
+
+Every gate, lane pin and region lies within 20 ps of its figure in the
+budget.
 
 Forwarded clock
 ~~~~~~~~~~~~~~~
 
 Clock your AXI4-Lite side from ``cfg_clk_out``. The Liberty views give the
 arc from ``core_clk`` to ``cfg_clk_out`` at zero input slew and the pin's own
-load as below (``make top-abstract`` at ``43e82c0``). The block's AXI4-Lite
-budgets count from the mean arrival of ``cfg_clk`` at the block's own
-registers. On the same layout ``cfg_clk`` reached those registers at up to
-399 ps at SS (``make check-clocks``, as the Targets of the document
-Specification give it), close to the forwarded edge at the pin.
+load as below (``make top-abstract``, layout of commit ``eb2908b``). The
+block's AXI4-Lite budgets count from the mean arrival of ``cfg_clk`` at the
+block's own registers. On the same layout ``cfg_clk`` reaches those
+registers at 389.5 ps on average and at most at 399.6 ps at SS (``make
+check-clocks``), close to the forwarded edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -262,11 +300,11 @@ Specification give it), close to the forwarded edge at the pin.
    * - Corner
      - ``core_clk`` to ``cfg_clk_out``, rise, early and late (ps)
    * - SS
-     - 397.6 and 420.3
+     - 399.4 and 420.8
    * - TT
-     - 283.0 and 297.6
+     - 288.6 and 302.7
    * - FF
-     - 217.7 and 228.1
+     - 225.3 and 235.3
 
 ``cfg_clk_out`` stops low while ``core_rst_n`` is asserted and starts again
 after its release, so your host fabric must tolerate a stopped clock during a
@@ -376,6 +414,21 @@ A few paths carry bounds of their own:
 - At the MAC inputs the data may change at the clock edge, and the block
   meets hold there on its own.
 
+Read the AXI4-Lite arcs of the Liberty views with care. The views have no
+``cfg_clk`` pin, since ``cfg_clk`` is made inside the block, so every arc of
+an ``s_axil_*`` pin is referenced to ``core_clk`` and is timed with one
+``core_clk`` period (813.8 ps). Inside the block these ports are on
+``cfg_clk``, which is open every other ``core_clk`` cycle, and the block's
+own constraints and sign-off time them against ``cfg_clk`` with the 895 ps
+budgets of the table above, on its period of 1,627.6 ps. Read with one
+``core_clk`` period under the block's constraints, the views miss setup on
+every host port group, by 317.2 to 620.8 ps at SS, 245.4 to 432.5 ps at TT
+and 204.1 to 329.4 ps at FF (``make check-views`` on the layout of commit
+``eb2908b``, record Hand-off views). The miss is in the view and not in the
+layout. Time these paths in your chip as two-cycle paths of ``core_clk``,
+launched and captured on the edges that ``cfg_clk_out`` carries, or hold
+them to the budgets above.
+
 The clock uncertainties are 25 ps of setup on ``core_clk``, 50 ps on
 ``cfg_clk``, 75 ps on ``rx_clk`` and ``tx_clk`` and 100 ps on ``scan_clk``,
 and 10 ps of hold on every clock. Every cell and wire is derated by 5%, and
@@ -387,9 +440,11 @@ Scan and the shift mode
 The block has six scan chains, stitched by location after placement. Chains
 0 to 3 enter at the west edge, run through all eight lanes from west to east
 and leave at the east edge. Chains 4 and 5 run through the top's own flops in
-the strip. The lengths below are those traced in the routed netlists by
-``make check-scan-shift-top`` at commit ``44d6820``, which shifted every chain
-through its full length.
+the strip. The lengths below are those traced in the routed netlists of the
+earlier die by ``make check-scan-shift-top`` at commit ``44d6820``, which
+shifted every chain through its full length. The chains of the layout of
+commit ``eb2908b`` have not been traced since. The RTL and its flops are
+unchanged, but the stitching, and with it the lockup latches, can differ.
 
 .. list-table::
    :header-rows: 1
@@ -441,9 +496,10 @@ functional use tie ``scan_mode`` and ``scan_en`` to 0.
 Power
 -----
 
-The block's supply pins are its M9 straps, 54 for VDD and 54 for VSS, each
-1.6 um wide and repeating every 8.64 um across the whole block. Beneath them
-the grid runs as below (``flow/top/pdn.tcl`` and the lane's settings).
+The block's supply pins are its M9 straps, 52 for VDD and 53 for VSS, each
+1.6 um wide, alternating and repeating every 8.64 um across the whole block
+(LEF of ``make top-abstract``, layout of commit ``eb2908b``). Beneath them the
+grid runs as below (``flow/top/pdn.tcl`` and the lane's settings).
 
 .. list-table::
    :header-rows: 1
@@ -475,20 +531,28 @@ the grid runs as below (``flow/top/pdn.tcl`` and the lane's settings).
      - M5, M6
      - every 5.4 um, the M6 straps being the lane's supply pins
 
-The drop analysis assumed one bump array for each rail at a pitch of 50 um,
+The drop analysis assumes one bump array for each rail at a pitch of 50 um,
 with 16 um pads lying wholly over the block. The VDD array starts 25 um and
 the VSS array 50 um from the block's south-west corner, half a pitch apart
-in both directions, which gives 54 VDD bumps and 45 VSS bumps. Each pad lies
-over straps of both rails wherever you place the arrays. The analysis fed
-each rail at 432 and 380 points on the M9 straps under the pads, which
-``make top-sources`` wrote into ``signoff/due_top.sources.toml`` at commit
-``4d8e5e4``.
+in both directions. On the die of 454.464 x 282.960 um this gives 45 VDD
+bumps in five rows of nine and 40 VSS bumps in five rows of eight. The VDD
+array's next row, at y = 275 um, would reach 0.04 um past the north edge,
+so it is left out and the VDD bumps stop at y = 225 um. Each pad lies over
+straps of both rails wherever you place the arrays. The analysis feeds VDD
+at 360 and VSS at 340 points on the M9 straps under the pads, which ``make
+top-sources`` wrote into ``signoff/due_top.sources.toml`` from the layout of
+commit ``eb2908b``.
 
 Each rail may drop 2% from the bumps to any cell, 0.5% in the lanes
 (3.2 mV, from the lane's M6 pins) and 1.5% in the top (9.5 mV, from the bumps
 to the lanes' pins, its own cells and the SRAMs). ``make check-ir LEVEL=top``
 adds the worst drop of each level, as if both lay on one path. The drop in
 the package and above the bumps is outside this budget.
+
+The drops below have not yet been measured on the present die. They are
+those of the sign-off runs on the earlier die of 468.288 x 289.440 um and
+lane of 50.22 x 196.56 um, whose bump arrays held 54 VDD and 45 VSS bumps
+fed at 432 and 380 points (record Sign-off runs).
 
 .. list-table::
    :header-rows: 1
@@ -502,23 +566,23 @@ the package and above the bumps is outside this budget.
      - 0.32%
      - 0.32%
      - 0.5%
-     - lane sign-off run at ``4d8e5e4`` (record Sign-off runs)
+     - lane sign-off run at ``4d8e5e4``, earlier die (record Sign-off runs)
    * - Static drop in the top
      - 0.74%
      - 1.13%
      - 1.5%
-     - top sign-off run at ``a6723c7`` (record Sign-off runs)
+     - top sign-off run at ``a6723c7``, earlier die (record Sign-off runs)
    * - Sum of both levels
      - 1.065%
      - 1.453%
      - 2%
-     - ``make check-ir LEVEL=top`` after the top's run (record Sign-off
-       runs, section Own checks)
+     - ``make check-ir LEVEL=top`` after the top's run, earlier die (record
+       Sign-off runs, section Own checks)
    * - Power, workload run at TT
      - 124.6 mW, of which 112.4 mW in the lanes and SRAMs
      -
      -
-     - top sign-off run at ``a6723c7``
+     - top sign-off run at ``a6723c7``, earlier die
 
 The drops rest on 2.5 mW for each SRAM and on the activity of the testbench's
 ``workload`` run.
@@ -546,7 +610,7 @@ The top crosses a lane only on M7, and runs its east to west signals in the
 strip above the lanes, over the SRAM row and in the south margin. Inside the
 block the floorplan keeps these rules:
 
-- Lanes stand 8.1 um apart, within the specification's 10 um. Row pieces
+- Lanes stand 7.992 um apart, within the specification's 10 um. Row pieces
   under 10 um get no cells, so the channels between lanes carry wires only.
 - Every macro has a halo of 1 um.
 - Each pair of banks faces a pin channel of 16 um, which is held to 50%
@@ -554,8 +618,10 @@ block the floorplan keeps these rules:
 - The south margin is a soft keep-out, kept for the port clock multiplexers
   and the ``tx_clk`` tree.
 - The crossbar's centre registers are held in a region of 14.7 x 21.0 um in
-  the middle of the centre gap (log of ``make top-floorplan`` in the run of
-  the record Top clock tree, routing and ECO).
+  the middle of the centre gap.
+
+The channel width, pin channel and centre region are those that ``make
+top-floorplan`` printed for the layout of commit ``eb2908b``.
 
 What the views do not model
 ---------------------------
@@ -566,8 +632,9 @@ What the views do not model
   memories' views before sign-off.
 - The GDS holds no SRAM layout. LVS takes each SRAM as its LEF pins.
 - The kit has no LVS deck, so LVS traces the GDS's wires to the cells' pins
-  and extracts no device. DRC was run on 273 of the top's 1,363 windows and
-  on 36 of the lane's 120 (record Sign-off runs).
+  and extracts no device. DRC was run on the earlier die and lane, on 273
+  of the top's 1,363 windows and on 36 of the lane's 120 (record Sign-off
+  runs), and has not yet been run on the present layout.
 - The three SPEF files come from the kit's single set of extraction rules.
 - Capture in test mode is not constrained (see Scan and the shift mode).
 
