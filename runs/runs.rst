@@ -159,8 +159,6 @@ only. The record of each run is named in the last column.
      - ``signoff.rst``
    * - lane, matcher unit test of a header every cycle, 16, 32 and 48 entries
      - bf1b35a
-   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb)
-     - c73028d
      -
      -
      -
@@ -168,18 +166,26 @@ only. The record of each run is named in the last column.
      -
      - 1.000 cycles a header (simulation, no area)
      - ``matcher_rate.rst``
-   * - both levels, hand-off views read by ``make check-views``
-     - bf1b35a
-     - lane +57.7 at its ports; top -595.9 on the host ports of its
-       abstract (estimate)
-     - not run
-     - lane +30.1; top +73.3 (estimate)
+   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb)
+     - c73028d
      -
-     - not run
-     - 24 files, 646,610,761 bytes
-     - ``views.rst``
+     -
+     -
+     -
+     -
      -
      - ``ci.rst``
+   * - both levels, hand-off views of the layout of eb2908b read by ``make
+       check-views``
+     - bf1b35a
+     - lane +47.9 at its ports; top -620.8 on the host ports of its
+       abstract (estimate)
+     - not run
+     - lane +30.1; top +89.4 (estimate)
+     -
+     - not run
+     - 24 files, 630,998,457 bytes
+     - ``views.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
