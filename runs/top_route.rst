@@ -24,7 +24,8 @@ Figures
    * - Figure
      - Value
    * - Top netlist after synthesis
-     - 23,324 cells, 8,324 registers, 15,020 um2 with the SRAMs
+     - 23,088 instances (23,060 cells, 8 lanes and 20 SRAMs), 8,324 registers,
+       15,008 um2 with the SRAMs (make top-synth)
    * - Die
      - 468.288 x 289.440 um, 72% of the core with the macros
    * - Placed instances, top and eight lanes
