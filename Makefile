@@ -261,13 +261,15 @@ top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
 # Whole sign-off: every level rebuilt to GDS, the sign-off command at the lane
 # and then at the top in both modes, and the project's own checks
 # Every step runs, and the target fails at the end if one of them failed.
-# Each run records its figures in runs/signoff.csv, which is committed.
+# A run records its figures in runs/signoff.csv, which is committed.
 # SIGNOFF_LEVELS names the levels to run, the lane before the top, whose
 # levels check reads the lane's report.
 OWN_CHECKS ?= $(CHECK_TARGETS)
 SIGNOFF_LEVELS ?= lane top
 # RELEASE=1 judges the run by the release bars, with nothing open
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+# A release compares its figures with the committed record and writes none, so
+# the record comes from an earlier run.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 signoff: views
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) signoff/due_$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
