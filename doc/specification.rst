@@ -1026,8 +1026,10 @@ Note that the port cannot bring one header every cycle. A section is at
 least 34 bytes and the FIFO gives 16 bytes a cycle, so headers arrive at most
 once every 2.125 cycles. A ``cycles_per_header`` at that limit therefore shows
 that the matcher never holds the FIFO back at the rate that the port can
-deliver. It does not show the matcher's own rate of one header a cycle,
-which no run measures directly.
+deliver. The matcher's own rate is measured by its unit test ``sustained``
+(``tests/unit/lane_match``), which feeds it a header every cycle from the
+parser's side for 12,000 cycles and prints ``cycles_per_header_matcher``:
+1.000 at 16, 32 and 48 entries (record Matcher rate).
 
 The lane's sign-off run measured 200 Gb/s, 8 cycles, 2.008 cycles a PRB and
 2.15 cycles a header (``runs/signoff.rst``).
@@ -1051,8 +1053,10 @@ Targets
 -------
 
 The targets hold at the corners given at the head of this page. The last
-column gives the routed result of the runs recorded in ``runs/``, on the RTL
-of the freeze.
+column gives the routed result on the RTL of the freeze and the floorplan
+of commit ``2808af4``, from the runs recorded in ``runs/`` (the layout
+figures from the project's checks on that layout, which the sign-off run at
+commit ``c24695c`` built again unchanged).
 
 .. list-table::
    :header-rows: 1
@@ -1064,11 +1068,11 @@ of the freeze.
    * - lane utilization
      - 62% of the final placed cells
      - ``make check-utilization``
-     - 61.6% (routed lane)
+     - 61.7% (routed lane)
    * - channels between lanes
      - at most 10 um
      - ``make check-channels``
-     - 8.1 um
+     - 7.992 um
    * - setup uncertainty
      - 25 ps ``core_clk``, 50 ps ``cfg_clk``, 75 ps ``rx_clk`` and ``tx_clk``,
        100 ps ``scan_clk``
@@ -1099,31 +1103,33 @@ of the freeze.
    * - ``core_clk`` insertion
      - at most 595 ps to any flop or SRAM pin
      - ``make check-clocks``
-     - 472 ps
+     - 509.5 ps
    * - ``core_clk`` skew
      - at most 100 ps block-wide, 80 ps within a lane or top region
      - ``make check-clocks``
-     - 66 ps block-wide, at most 63 ps in a region, 22 ps in a lane
+     - 73.0 ps block-wide, within 80 ps in every region, 16.0 ps in a lane
    * - ``cfg_clk`` insertion
      - at most 420 ps
      - ``make check-clocks``
-     - 399 ps
+     - 399.6 ps
    * - ``rx_clk`` and ``tx_clk`` insertion
      - at most 595 ps
      - ``make check-clocks``
-     - 211 ps and 300 ps
+     - 207.5 ps and 314.8 ps
    * - ``rx_clk`` and ``tx_clk`` skew
      - at most 80 ps for each ``rx_clk``, 100 ps for ``tx_clk``
      - ``make check-clocks``
-     - 2.5 ps and 8.6 ps
+     - 3.6 ps and 9.4 ps
    * - routed trunk arrivals
      - within 20 ps of the trunk budget
      - ``make check-clocks``
-     - missed: gates at 162 to 250 ps against 200, lane pins at 272 to 276 ps against 250, register windows from 405 ps against 450
+     - met: capture and bank gates at 201 and 202 ps, lane gates at 225 to
+       226 ps against their 220 ps, lane pins at 244 to 246 ps, registers at
+       436.5 to 509.5 ps, at SS (``runs/clock_budget_top.rst``)
    * - regional enable paths
      - one cycle, setup met against the gate's own arrival
      - skew script
-     - met, 270 to 350 ps of slack
+     - met, 252.8 to 313.1 ps of slack at SS
    * - gated ``core_clk`` flops
      - at least 90% behind a regional or local gate
      - ``make check-gating``, at the top
@@ -1131,7 +1137,7 @@ of the freeze.
    * - SLVT cells
      - at most 25% of instances
      - ``make check-slvt``
-     - 2.3%
+     - 2.4% in the lane, 3.0% block-wide
    * - IR drop
      - at most 2% per rail, SRAMs at 2.5 mW
      - sign-off ir check at both levels, ``make check-ir`` for their sum
@@ -1146,5 +1152,6 @@ of the freeze.
      - 8
    * - lane capacity
      - ``cycles_per_prb`` 2, ``cycles_per_header`` 1
-     - testbench, ``capacity``
-     - 2.008 cycles a PRB, 2.15 a header (the port's limit is 2.125)
+     - testbench, ``capacity``; the matcher's unit test ``sustained``
+     - 2.008 cycles a PRB, 2.15 a header at the port (whose limit is 2.125),
+       1.000 a header at the matcher (record Matcher rate)
