@@ -1055,8 +1055,8 @@ Targets
 The targets hold at the corners given at the head of this page. The last
 column gives the routed result on the RTL of the freeze and the floorplan
 of commit ``2808af4``, from the runs recorded in ``runs/`` (the layout
-figures from the project's checks on that layout, which the sign-off run at
-commit ``c24695c`` built again unchanged).
+figures from the project's checks on that layout, the same layout that the
+sign-off run at commit ``c24695c`` read).
 
 .. list-table::
    :header-rows: 1
