@@ -186,6 +186,26 @@ only. The record of each run is named in the last column.
      - not run
      - 24 files, 630,998,457 bytes
      - ``views.rst``
+   * - lane, routed, hold repaired once at 10 ps between registers and
+       20 ps on the ports, outline 48.60 x 191.16 um
+     - bf1b35a
+     - +13.5 (flow)
+     - 0
+     - +8.0 (flow)
+     - 0
+     - 0
+     - 1,604 hold cells, 30,015 placed, 61.7%
+     - ``hold_cells.rst``
+   * - top, routed, trunk and padding to the clock tree budget, run 4 of
+       the second pass
+     - bf1b35a
+     - +10.5 (flow)
+     - 0
+     - +11.8 (flow)
+     - 0
+     - 0
+     - die 454.464 x 282.960 um, 11,818 hold cells
+     - ``top_clock_budget.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
