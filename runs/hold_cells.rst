@@ -95,15 +95,29 @@ What remains at the top
 The top keeps many hold cells. On the routed top of commit ``2808af4`` the
 repair at the clock tree stage put in 3,179 cells on port paths and 6,420 on
 paths between registers, and the top holds 11,818 hold cells of its 42,894
-placed instances (27.6%). Counted at the last cell of each chain
-(``runs/scripts/hold_ends.py`` on the final netlist), 1,694 chains end at a
-scan input, 1,337 at a flop's data input, about 1,800 at a gate in front of a
-flop, and 44 at lane or SRAM pins. The top's regions are clocked at 436 to
-510 ps at SS, a spread the budget's windows allow, and its chains were
-stitched by place before the tree was built, so a link or a path between two
-regions must cover the difference. The fix that remains is to stitch the top's
-chains after the tree by clock arrival, and to aim the regions at one
-arrival inside their windows. It is not done.
+placed instances (27.6%). Two causes were measured.
+
+- The receive ports. 2,352 hold cells stand between the block's input ports
+  and the lanes' pins, 1,987 of them on the 512 ``rx*_axis_tdata`` bits,
+  four to a bit (``runs/scripts/hold_ends.py`` and a walk of each input's
+  chain in the final netlist). Before repair these 609 lane input pins held
+  by -57 to -81 ps at FF (a probe of the top after its tree,
+  ``runs/scripts/top_hold_probe.tcl``). The specification gives the MAC
+  receive inputs a minimum delay of 0 after ``rx_clk`` at the block's pin,
+  and the capture registers sit 187 ps down the ``rx_clk`` tree at FF (121
+  ps in the top and 66 ps in the lane), so every bit needs that much delay.
+  Only a change of the interface's hold budget or a shorter ``rx_clk`` tree
+  to the capture registers removes them.
+- Paths between registers. About 9,450 hold cells lie on paths between the
+  top's registers, 3,108 of them at a flop's data input and 1,973 at a scan
+  input, the rest on nets shared by several such ends. Before repair 1,279
+  such ends held by less than 10 ps at FF, the capture register clocked up
+  to 39.6 ps after the launching one. The top's regions are clocked at 436
+  to 510 ps at SS, a spread the budget's windows allow, and its chains were
+  stitched by place before the tree was built, so a link or a path between
+  two regions must cover the difference. The fix that remains is to stitch
+  the top's chains after the tree by clock arrival and to aim the regions at
+  one arrival inside their windows. It is not done.
 
 The placed total of both levels is now 283,014 against the plan's 223,000:
 

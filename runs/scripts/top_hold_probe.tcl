@@ -1,0 +1,236 @@
+# Hold endpoints of the top after its tree, before repair
+
+set_thread_count $::env(THREADS)
+set results $::env(RESULTS_DIR)
+file mkdir $results/reports
+set corners {SS FF}
+source flow/top/liberty.tcl
+read_db $results/repair.odb
+set ideal_latency 0
+source flow/top/timing.tcl
+source flow/top/clocks.tcl
+
+# Estimate clock wires on their own layer
+# The platform prices clock wires at the lower layers' resistance; the trunk
+# and the trees are routed on M5 and above.
+set_wire_rc -clock -layer M5
+
+# Lay the trunk by script
+source flow/top/trunk.tcl
+
+# Take the SRAM clock pins off their gates' nets
+# The tree builder would put them on a macro tree of their own, clocked well
+# ahead of the registers beside them, so they get a branch of their own after
+# the registers' trees are built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {![string match fakeram* [[$inst getMaster] getName]]} continue
+  set pin [$inst findITerm clk]
+  dict lappend srams [[$pin getNet] getName] $pin
+  $pin disconnect
+}
+puts "cts: [llength [concat {*}[dict values $srams]]] SRAM clock pins held off the tree builder"
+
+# Build the trees below the taps
+# The trunk and its nets are fixed, so the builder starts at the taps and the
+# regional gates and balances what lies below each.
+set clock_buffers {
+  BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+}
+set clock_max_skew 30
+source tools/layout.tcl
+source flow/hold.tcl
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx24_ASAP7_75t_L {*}$clock_tree_options
+
+# Drive each lane's clock pin straight from its gate
+# The tree builder may hang the pin behind a buffer that it shares with the
+# strip registers, which would then take the strip's delay buffers too. The
+# gate stands beside the pin.
+foreach index {0 1 2 3 4 5 6 7} {
+  set lane_pin [[cell u_lane$index] findITerm core_clk]
+  set gate_net [[[lindex $lane_gates $index] findITerm GCLK] getNet]
+  if {[$lane_pin getNet] ne $gate_net} {
+    $lane_pin disconnect
+    $lane_pin connect $gate_net
+  }
+}
+
+# Give each gate's SRAMs a branch of their own
+# The branch runs from the gate's output along the SRAMs, west to east, and
+# is padded below to the arrival of the registers behind the same gate.
+set sram_branches {}
+dict for {net_name pins} $srams {
+  set net [$block findNet $net_name]
+  set gate NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {![regexp {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] -> region]} {
+    error "cts: SRAM clock net $net_name comes from no regional gate"
+  }
+  set pins [lsort -real -command {apply {{a b} {expr {[lindex [pin_xy $a] 0] < [lindex [pin_xy $b] 0] ? -1 : 1}}}} $pins]
+  set xs [lmap pin $pins {lindex [pin_xy $pin] 0}]
+  set ys [lmap pin $pins {lindex [pin_xy $pin] 1}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [pin_xy [$gate findITerm GCLK]] gate_x gate_y
+  set root [clock_buffer clock_sram_$region $trunk_master $gate_x [expr {$gate_y - 1.08}] $net]
+  set labels [lmap pin $pins {regsub -all {[^A-Za-z0-9]+} [[$pin getInst] getName] _}]
+  if {[llength $pins] == 1} {
+    move_pin [lindex $pins 0] $root
+  } else {
+    branch clock_sram_$region $root $y $pins $labels
+  }
+  lappend sram_branches $region [[cell clock_sram_$region] findITerm A] $pins
+  puts "cts: [llength $pins] SRAMs of the $region gate on a branch of their own"
+}
+detailed_placement
+
+# Route the design globally and time the tree on its routes
+# The constraints are read as sign-off reads them, with the port budgets on
+# the tree's arrivals. The wide trees of the bank regions come out 10 to 30 ps
+# later on their routes than on the placement's estimate, so the branches are
+# balanced on the routes.
+set ::clock_tree_built 1
+read_modes
+global_route
+estimate_parasitics -global_routing
+set lane_tables [lane_tables {SS FF}]
+set pins [clock_pins]
+report_regions $results/reports/cts_clocks_built.rpt $pins {SS FF} $lane_tables
+
+# Delay the early branches to the budget
+# The regional gates take 200 ps at SS, the lanes' clock pins 250 ps and the
+# registers of every region 450 to 500 ps, aimed at 484 ps. The top's taps,
+# the SRAM branches and the strip registers behind each lane gate get buffers
+# in front until their mean arrival at SS reaches that. cfg_clk keeps its
+# registers under its insertion limit of 420 ps. An LVT buffer adds about
+# 15 ps, so a branch stops within half of that. RVT buffers of 25 ps left the
+# banks' 67 ps of spread no place in their 90 ps window at both corners.
+proc mean_arrival {pins clock} {
+  set times {}
+  foreach iterm [lrange $pins 0 199] {
+    set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $clock SS]
+    if {$time ne {}} { lappend times $time }
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc pad_branch {label load_pins pins clock target} {
+  set step 0
+  while {1} {
+    set mean [mean_arrival $pins $clock]
+    if {$mean >= $target - 7.0 || $step >= 24} break
+    set net [[lindex $load_pins 0] getNet]
+    set loads [lmap iterm $load_pins {$iterm getInst}]
+    lassign [pin_xy [lindex $load_pins 0]] x y
+    global_route -start_incremental
+    $net setDoNotTouch 0
+    foreach load $loads { $load setDoNotTouch 0 }
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] \
+      -load_pins [lmap iterm $load_pins {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location [list $x $y] -buffer_name clock_delay_${label}_$step -net_name clock_delay_${label}_$step
+    $net setDoNotTouch 1
+    foreach load $loads { $load setDoNotTouch 1 }
+    foreach iterm [[[lindex $load_pins 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setDoNotTouch 1
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    incr step
+  }
+  puts [format "cts: %s padded by %d buffers to a mean of %.1f ps at SS (target %.1f)" $label $step $mean $target]
+}
+set tap_target 200.0
+set lane_pin_target 250.0
+set register_target 484.0
+
+# Delay the capture and bank gates to the taps' arrival
+foreach gate [list $capture_gate $bank_gate] {
+  set clock_pin [$gate findITerm CLK]
+  pad_branch [regsub {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] {\1}]_gate [list $clock_pin] [list $clock_pin] core_clk $tap_target
+}
+
+pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk $register_target
+# The bank regions are padded below their gates, so that their SRAM branches
+# keep their own time. Their wide trees read about 30 ps later on the global
+# route than on the extracted routed wires that sign-off times, so their
+# registers are aimed that much later here.
+set bank_route_offset 30.0
+foreach {region gate_name} {capture capture_gate bank bank_gate} {
+  set register_loads {}
+  foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && ![string match clock_sram_* [[$iterm getInst] getName]]} {
+      lappend register_loads $iterm
+    }
+  }
+  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + $bank_route_offset}]
+}
+pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk 400.0
+# The SRAMs are clocked a little ahead of their registers, which spares hold
+# cells at their input pins and gives their slow outputs the time. The lead
+# is short because the SRAM branches spread over 30 ps and their earliest
+# pin must stay in the window.
+set sram_lead 15.0
+foreach {region load_pin sram_pins} $sram_branches {
+  set registers [lmap iterm [dict get $pins $region] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]
+  pad_branch sram_$region [list $load_pin] $sram_pins core_clk [expr {[mean_arrival $registers core_clk] - $sram_lead}]
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set strip_loads {}
+  foreach iterm [[[[lindex $lane_gates $index] findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal] && [[$iterm getInst] getName] ne "u_lane$index"} {
+      lappend strip_loads $iterm
+    }
+  }
+  pad_branch lane${index}_strip $strip_loads [dict get $pins lane${index}_strip] core_clk $register_target
+}
+
+# Delay each lane's clock pin to its budget behind the gate
+foreach index {0 1 2 3 4 5 6 7} {
+  set lane_pin [[cell u_lane$index] findITerm core_clk]
+  pad_branch lane${index}_pin [list $lane_pin] [list $lane_pin] core_clk $lane_pin_target
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# Report the balanced tree
+estimate_parasitics -global_routing
+set pins [clock_pins]
+report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
+
+# Probe: hold endpoints before repair, with the clock arrival of both ends
+write_db $results/cts_probe.odb
+set out $::env(PROBE_OUT)
+file mkdir $out
+proc clk_at {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 1 $pin]
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> c e l]} { return [expr {($e+$l)/2}] }
+  return NA
+}
+foreach scene {FF shift_FF} {
+  set f [open $out/hold_$scene.tsv w]
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 40000 -endpoint_path_count 1 -slack_max 10] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set slack [get_property $path slack]
+    set ep [get_full_name $end]
+    set sp [get_full_name $start]
+    set ecell [get_cells -of_objects $end]
+    set eclk NA
+    if {[llength $ecell]} {
+      set cp [get_pins -quiet [get_full_name $ecell]/CLK]
+      if {[llength $cp]} { set eclk [clk_at $cp $scene] }
+    }
+    set sclk [clk_at $start $scene]
+    puts $f "$sp\t$ep\t$slack\t$sclk\t$eclk"
+  }
+  close $f
+}
+puts "probe: done"
