@@ -104,8 +104,9 @@ placed instances (27.6%). Two causes were measured.
   by -57 to -81 ps at FF (a probe of the top after its tree,
   ``runs/scripts/top_hold_probe.tcl``). The specification gives the MAC
   receive inputs a minimum delay of 0 after ``rx_clk`` at the block's pin,
-  and the capture registers sit 187 ps down the ``rx_clk`` tree at FF (121
-  ps in the top and 66 ps in the lane), so every bit needs that much delay.
+  and the capture registers sit up to 121 ps down the ``rx_clk`` tree at
+  FF, about 55 ps to the lane's pin and 66 ps in the lane (``make
+  check-clocks``), so every bit needs most of that as delay.
   Only a change of the interface's hold budget or a shorter ``rx_clk`` tree
   to the capture registers removes them.
 - Paths between registers. About 9,450 hold cells lie on paths between the
