@@ -22,7 +22,7 @@ if {$level ne "lane"} {
   error "check: no targets are written for the level $level"
 }
 set target_utilization 0.62
-set target_growth 1.15
+set target_growth 1.08
 set least_utilization [expr {$target_utilization / $target_growth - 0.03}]
 set target_aspect {3.5 4.6}
 set target_chains 4
