@@ -8,6 +8,10 @@ modes at SS, TT and FF, its bench in Verilator, its gate-level simulations,
 coverage and mutants. The lines quoted below are from each run's output;
 the whole reports stay in ``build/signoff``.
 
+These runs judged the layout before the lane's hold repair and the top's
+trunk were mended (records Hold cells and Top clock trunk against the clock
+tree budget). The run of the released layout is in record Release 1.0.
+
 Lane
 ----
 
