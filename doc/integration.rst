@@ -440,11 +440,9 @@ Scan and the shift mode
 The block has six scan chains, stitched by location after placement. Chains
 0 to 3 enter at the west edge, run through all eight lanes from west to east
 and leave at the east edge. Chains 4 and 5 run through the top's own flops in
-the strip. The lengths below are those traced in the routed netlists of the
-earlier die by ``make check-scan-shift-top`` at commit ``44d6820``, which
-shifted every chain through its full length. The chains of the layout of
-commit ``eb2908b`` have not been traced since. The RTL and its flops are
-unchanged, but the stitching, and with it the lockup latches, can differ.
+the strip. The lengths below are those traced in the routed netlists of release 1.0 by
+``make check-scan-shift-top`` in the sign-off run at commit ``c24695c``
+(record Release 1.0), which shifted every chain through its full length.
 
 .. list-table::
    :header-rows: 1
@@ -549,10 +547,9 @@ to the lanes' pins, its own cells and the SRAMs). ``make check-ir LEVEL=top``
 adds the worst drop of each level, as if both lay on one path. The drop in
 the package and above the bumps is outside this budget.
 
-The drops below have not yet been measured on the present die. They are
-those of the sign-off runs on the earlier die of 468.288 x 289.440 um and
-lane of 50.22 x 196.56 um, whose bump arrays held 54 VDD and 45 VSS bumps
-fed at 432 and 380 points (record Sign-off runs).
+The drops below come from the sign-off run of release 1.0 at commit
+``c24695c`` (record Release 1.0), with 45 VDD and 40 VSS bumps fed at 360
+and 340 points.
 
 .. list-table::
    :header-rows: 1
@@ -563,26 +560,25 @@ fed at 432 and 380 points (record Sign-off runs).
      - Limit
      - Run
    * - Static drop in a lane
-     - 0.32%
-     - 0.32%
+     - 0.34%
+     - 0.41%
      - 0.5%
-     - lane sign-off run at ``4d8e5e4``, earlier die (record Sign-off runs)
+     - lane sign-off
    * - Static drop in the top
-     - 0.74%
-     - 1.13%
+     - 0.87%
+     - 1.11%
      - 1.5%
-     - top sign-off run at ``a6723c7``, earlier die (record Sign-off runs)
+     - top sign-off
    * - Sum of both levels
-     - 1.065%
-     - 1.453%
+     - 1.20%
+     - 1.52%
      - 2%
-     - ``make check-ir LEVEL=top`` after the top's run, earlier die (record
-       Sign-off runs, section Own checks)
+     - ``make check-ir LEVEL=top`` in the same run
    * - Power, workload run at TT
-     - 124.6 mW, of which 112.4 mW in the lanes and SRAMs
+     - 123.0 mW, of which 110.9 mW in the lanes and SRAMs
      -
      -
-     - top sign-off run at ``a6723c7``, earlier die
+     - top sign-off
 
 The drops rest on 2.5 mW for each SRAM and on the activity of the testbench's
 ``workload`` run.
@@ -632,9 +628,8 @@ What the views do not model
   memories' views before sign-off.
 - The GDS holds no SRAM layout. LVS takes each SRAM as its LEF pins.
 - The kit has no LVS deck, so LVS traces the GDS's wires to the cells' pins
-  and extracts no device. DRC was run on the earlier die and lane, on 273
-  of the top's 1,363 windows and on 36 of the lane's 120 (record Sign-off
-  runs), and has not yet been run on the present layout.
+  and extracts no device. DRC ran on 267 of the top's 1,334 windows and on
+  36 of the lane's 100 in the release run (record Release 1.0).
 - The three SPEF files come from the kit's single set of extraction rules.
 - Capture in test mode is not constrained (see Scan and the shift mode).
 

@@ -1141,7 +1141,8 @@ sign-off run at commit ``c24695c`` read).
    * - IR drop
      - at most 2% per rail, SRAMs at 2.5 mW
      - sign-off ir check at both levels, ``make check-ir`` for their sum
-     - see the record ``runs/signoff.rst``
+     - lane 0.34% and 0.41%, top 0.87% and 1.11%, sums 1.20% and 1.52%
+       (record Release 1.0)
    * - receive throughput
      - ``rx_gbps`` at least 199
      - testbench, ``workload``

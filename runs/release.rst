@@ -84,3 +84,105 @@ The lane's survivors are mutants 6, 10, 16 and 18 of the draw over all
 modules and 102, 106 and 112 of the control draw, as the run lists them.
 They are the survivors of the earlier runs of this testbench
 (``runs/signoff.rst``), and their reasons are given there.
+
+Top
+---
+
+::
+
+    SIGNOFF PASS due_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's run took 64 minutes after the lane's. Its levels check read the
+lane's report above. Figures that involve an SRAM rest on the fakeram
+views, which have typical timing only, and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst over SS, TT and FF in both modes
+     - +22.5 ps (``func`` at SS)
+   * - hold slack, worst over SS, TT and FF in both modes
+     - +11.8 ps (``func`` and ``shift`` at FF)
+   * - die, core, utilization with the macros
+     - 454.464 x 282.960 um (128,595 um2, under the goal of 135,600 um2),
+       127,007 um2 of core, 72.6%
+   * - placed cells of the top, its cell area
+     - 42,894, 6,427.7 um2
+   * - all levels' cells after synthesis
+     - 232,929
+   * - wire length, router violations
+     - 640,283 um, 0
+   * - DRC
+     - 0 violations on 267 of the die's 1,334 windows; 287,492 markers in 14
+       rules that stock blocks break too, not judged; the SRAMs are black
+       boxes
+   * - LVS
+     - pass, by tracing, the SRAMs taken as their LEF pins and the lanes
+       traced to their pins
+   * - power, workload at TT
+     - 123.0 mW, 110.9 mW of it in the lanes and SRAMs (estimate)
+   * - static IR drop, from the 45 VDD and 40 VSS bumps
+     - 0.87% on VDD and 1.11% on VSS (estimate)
+   * - bench
+     - as at the lane, all twelve runs passing
+   * - coverage, lines and branches
+     - 100% and 99.88%, 11 of 1,191 points left out with their reasons
+   * - mutants caught, all modules and control logic
+     - 26 of 30 and 18 of 20
+
+The top's survivors are mutants 9, 14, 19 and 24 of the draw over all
+modules and 95 and 96 of the control draw, those of the earlier runs of this
+testbench, with their reasons in ``runs/signoff.rst``.
+
+Project checks
+--------------
+
+The same ``make signoff`` ran the project's own checks after both levels,
+on the same layout. Each passed, and each bad-input case failed as it must.
+
+::
+
+    check-layout: PASS at the lane
+    check: PASS clocks (top): core_clk 509.5 ps insertion, 73.0 ps skew; cfg_clk 399.6 ps insertion, 19.3 ps skew; rx_clk 207.5 ps insertion, 3.6 ps skew; tx_clk 314.8 ps insertion, 9.4 ps skew, worst over the corners; 0 misses
+    check: PASS clock_slew (top): registers' clock pins at most 43.1 ps (limit 60 ps), every tree pin at most 174.4 ps; 0 scenes with a pin over its limit
+    check: PASS utilization (top): 8 partitions at 61.7%, target 62% within 2 points
+    check: PASS channels (top): 7 channels, the widest 7.992 um, at most 10 um
+    check: PASS gating (top): gated share 99.3% (70098 of 70594 core_clk flops), at least 90%
+    check: PASS slvt (top): SLVT share 3.0% (8492 of 283034 logic instances), at most 25%
+    check: PASS ir (top): due_top VDD 0.86814%; due_top VSS 1.1137%; VDD sum 1.204%; VSS sum 1.523%, every drop within its share and the total
+    check-layout: PASS at the top
+    check-layout-cases: every check failed on its bad input
+    scan: PASS lane: 4 chains shifting 2267 2268 2268 2268 cycles, 9071 of 9071 flops on chains, 0 sequential cells off them
+    scan: PASS top: 6 chains shifting 18136 18144 18144 18144 4162 4162 cycles, 80892 of 80892 flops on chains, 0 sequential cells off them
+    fourstate: PASS: 3 runs, no control output of due_top unknown after reset
+    flat timing: PASS lane: setup and hold met at SS FF in func shift
+    flat timing: PASS top: setup and hold met at SS FF in func shift
+
+Flat timing across both levels read +10.5 ps of setup at SS and +5.8 ps of
+hold in ``shift`` at SS, the worst over SS and FF in both modes. The clock
+check wrote the routed budget table of each level, which is committed as
+``runs/clock_budget_top.rst`` and ``runs/clock_budget_lane.rst``, and the
+scan shift check regenerated ``checks/scan_flops_lane.rst`` and
+``checks/scan_flops_top.rst``. The run recorded both levels' figures in
+``runs/signoff.csv``.
+
+The gating check of the top measures the lane first, and that measurement
+prints "cannot run" at the lane by design, since the share counts the
+regional gate above each lane; the top's check then passes.
+
+The whole ``make signoff`` took 2 hours 27 minutes, the views included.
+
+Not checked
+-----------
+
+- The release bars (``--release``) were not run, as said above.
+- ``make check-views`` is not part of ``make signoff``. Run on the same
+  layout (record Hand-off views), it fails on the top abstract's host
+  ports, which the abstract times on one ``core_clk`` period.
+- Equivalence and the RTL comparison hold ``scan_en`` at 0 and leave the
+  ``scan_out`` ports out; the scan shift check covers the chains.
+- DRC covers about a quarter of each level's windows, and no device is
+  extracted for LVS.
+- The lane's control survivors 102, 106 and 112 have not been analysed.

@@ -206,6 +206,24 @@ only. The record of each run is named in the last column.
      - 0
      - die 454.464 x 282.960 um, 11,818 hold cells
      - ``top_clock_budget.rst``
+   * - lane, release 1.0 sign-off run, SIGNOFF PASS
+     - bf1b35a
+     - +13.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,512.6 um2, 61.7%
+     - ``release.rst``
+   * - top, release 1.0 sign-off run, SIGNOFF PASS
+     - bf1b35a
+     - +22.5
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 6,427.7 um2 of the top's own cells, die 128,595 um2
+     - ``release.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
