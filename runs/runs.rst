@@ -166,7 +166,7 @@ only. The record of each run is named in the last column.
      -
      - 1.000 cycles a header (simulation, no area)
      - ``matcher_rate.rst``
-   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb)
+   * - CI on a clean clone, 1,500 s (3,478 s at 11077fb; 1,037 s at c61c4c4 on an idle machine)
      - c73028d
      -
      -
