@@ -224,9 +224,10 @@ lane-signoff-layout: $(LANE_FINAL).gds
 
 # Hand-off views of each level, gathered in build/views
 # The lane gives LEF, Liberty at three corners, GDS, DEF, netlist, SPEF and its
-# constraints, and the top the same with its own abstracts for the chip. The
-# lane's views are copies of the files that sign-off and the top's layout read,
-# and each folder is emptied first, so that no view of an earlier build stays.
+# constraints, and the top the same with its own abstracts for the chip and the
+# constraints that the chip reads with those abstracts. The lane's views are
+# copies of the files that sign-off and the top's layout read, and each folder
+# is emptied first, so that no view of an earlier build stays.
 VIEWS := build/views
 TOP_FINAL := build/top/final/due_top
 .PHONY: lane-handoff top-handoff
@@ -235,13 +236,14 @@ LANE_VIEW_FILES = $(LANE_FINAL).gds $(LANE_FINAL).def $(LANE_FINAL).v $(foreach 
   constraints/due_lane.func.sdc constraints/due_lane.shift.sdc
 TOP_VIEW_FILES = $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
   build/top/abstract/due_top.lef $(foreach corner,SS TT FF,build/top/abstract/due_top_$(corner).lib) \
-  constraints/due_top.func.sdc constraints/due_top.shift.sdc
+  constraints/due_top.func.sdc constraints/due_top.shift.sdc constraints/due_top.abstract.func.sdc
 
 # Notes carried by the manifest's rows
 # The kit's SRAM views have typical timing only and no layout.
 VIEWS_NOTES := 'due_top/*.lib=estimate: the SRAM timing is typical at every corner' \
   'due_top/*.gds=the SRAM cells are empty, as the kit has no SRAM layout' \
-  '*.spef=the same parasitics at every corner, as the extraction rules of the kit hold one corner'
+  '*.spef=the same parasitics at every corner, as the extraction rules of the kit hold one corner' \
+  'due_top/due_top.abstract.func.sdc=for the Liberty views in the chip: cfg_clk on cfg_clk_out and two-cycle paths at the host ports'
 
 views: lane-handoff top-handoff
 	python3 flow/views_manifest.py write $(VIEWS) $(VIEWS_NOTES)
