@@ -11,16 +11,20 @@ VIEWS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # The top's SDC defines cfg_clk on its root gate, which the abstract hides, so
 # the timing session puts that clock on the pin that carries it out
 VIEWS_PIN_MAP_due_top := u_clock_root.u_cfg_gate.u_icg/GCLK=cfg_clk_out
+# The top hands off constraints for its abstract in the chip, which the timing
+# session reads after the functional SDC
+VIEWS_EXTRA_SDC_due_top := due_top.abstract.func.sdc
 VIEWS_BLOCKS_due_top := $(VIEWS_DIR)/due_lane/due_lane
 VIEWS_GDS_EMPTY_due_top := ^fakeram
 VIEWS_GDS_BLOCKS_due_top := due_lane=$(VIEWS_DIR)/due_lane/due_lane.gds
 
 VIEWS_STEPS := views-manifest views-sources \
   $(foreach level,$(VIEWS_LEVELS),views-gds-$(level) \
-    $(foreach corner,$(VIEWS_CORNERS),views-timing-$(level)-$(corner) views-parasitics-$(level)-$(corner)))
+    $(foreach corner,$(VIEWS_CORNERS),views-timing-$(level)-$(corner) views-parasitics-$(level)-$(corner))) \
+  $(if $(filter due_top,$(VIEWS_LEVELS)),views-host)
 
 # The steps of each level are pattern rules, which make would not search for a phony target
-.PHONY: check-views check-views-case views-manifest views-sources
+.PHONY: check-views check-views-case views-manifest views-sources views-host
 
 # Run a step into its log, show what it read and found, and pass only on its PASS line
 # $(1) step, $(2) command
@@ -54,7 +58,7 @@ views-gds-%:
 views-timing-%:
 	$(call views_step,views-timing-$*,VIEW_LEVEL=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
 	  VIEW_DIR=$(VIEWS_DIR)/$(word 1,$(subst -, ,$*)) VIEW_WORK=$(VIEWS_WORK)/timing \
-	  VIEW_PIN_MAP='$(VIEWS_PIN_MAP_$(word 1,$(subst -, ,$*)))' \
+	  VIEW_PIN_MAP='$(VIEWS_PIN_MAP_$(word 1,$(subst -, ,$*)))' VIEW_EXTRA_SDC='$(VIEWS_EXTRA_SDC_$(word 1,$(subst -, ,$*)))' \
 	  openroad -threads $(VIEWS_THREADS) -no_splash -exit checks/views_timing.tcl)
 
 # Netlist and the SPEF of one corner
@@ -64,10 +68,21 @@ views-parasitics-%:
 	  VIEW_BLOCKS='$(VIEWS_BLOCKS_$(word 1,$(subst -, ,$*)))' \
 	  sta -threads $(VIEWS_THREADS) -no_splash -exit checks/views_parasitics.tcl)
 
+# Clocks of the top's host ports in the routed netlist, under the block's own
+# constraints, which the multicycle paths of the abstract's constraints rest on
+# The clocks of a path do not change with the corner, so the slow one is read.
+VIEWS_HOST_CORNER ?= SS
+views-host:
+	$(call views_step,views-host,VIEW_DIR=$(VIEWS_DIR) VIEW_CORNER=$(VIEWS_HOST_CORNER) \
+	  sta -threads $(VIEWS_THREADS) -no_splash -exit checks/views_host.tcl)
+
 # Bad views on which the check must fail
 # The lane's folder is copied with its TT SPEF cut short and one pin taken out
-# of its LEF, and the check runs on the lane alone.
+# of its LEF, and the check runs on the lane alone. The host step then reads
+# the top's netlist with one host register moved onto core_clk and its SDC
+# with one host input launched and one host output captured on core_clk.
 VIEWS_CASE := build/checks/views_case
+VIEWS_CASE_REGISTER := u_host.state[0]$$_DFFE_PP_
 check-views-case:
 	rm -rf $(VIEWS_CASE)
 	@mkdir -p $(VIEWS_CASE)/views
@@ -85,3 +100,23 @@ check-views-case:
 	    { echo "check-views-case: the check failed without '$$expected'" >&2; exit 1; }; \
 	done
 	@echo "check-views-case: the check failed on the cut SPEF and the missing pin, as it must"
+	@mkdir -p $(VIEWS_CASE)/host/due_top $(VIEWS_CASE)/host/due_lane
+	ln -s $(abspath $(VIEWS)/due_top/due_top_$(VIEWS_HOST_CORNER).spef) $(VIEWS_CASE)/host/due_top/
+	ln -s $(abspath $(VIEWS)/due_lane/due_lane_$(VIEWS_HOST_CORNER).lib) $(VIEWS_CASE)/host/due_lane/
+	awk -v cell='\\$(VIEWS_CASE_REGISTER)' '$$2 == cell {moved += sub(/\.CLK\([^)]*\)/, ".CLK(core_clk)")} {print} \
+	  END {exit moved != 1}' $(VIEWS)/due_top/due_top.v > $(VIEWS_CASE)/host/due_top/due_top.v
+	{ cat $(VIEWS)/due_top/due_top.func.sdc; \
+	  echo 'set_input_delay -clock core_clk -add_delay 300 [get_ports s_axil_rready]'; \
+	  echo 'set_output_delay -clock core_clk -add_delay 300 [get_ports {s_axil_bresp[*]}]'; } \
+	  > $(VIEWS_CASE)/host/due_top/due_top.func.sdc
+	@if $(VIEWS_MAKE) views-host VIEWS_DIR=$(VIEWS_CASE)/host VIEWS_WORK=$(VIEWS_CASE)/host_work \
+	  > $(VIEWS_CASE)/host.log 2>&1; then \
+	  echo "check-views-case: the host step passed bad views, see $(VIEWS_CASE)/host.log" >&2; exit 1; fi
+	@grep -E '^views: (FAIL|MISS)' $(VIEWS_CASE)/host.log
+	@for expected in 'MISS s_axil_[a-z]+: s_axil_[a-z]+ \(cfg_clk\) to u_host\.state\[0\].* \(core_clk\)' \
+	  'MISS s_axil_rready: s_axil_rready \(core_clk\)' 'MISS s_axil_bresp: .* to s_axil_bresp\[[01]\] \(core_clk\)' \
+	  'FAIL host due_top'; do \
+	  grep -qE "$$expected" $(VIEWS_CASE)/host.log || \
+	    { echo "check-views-case: the host step failed without '$$expected'" >&2; exit 1; }; \
+	done
+	@echo "check-views-case: the host step failed on the register moved onto core_clk and the ports timed on it, as it must"

@@ -8,6 +8,7 @@ set platform $::env(PLATFORM_DIR)
 set lef $folder/$level.lef
 set lib $folder/${level}_$corner.lib
 set sdc $folder/$level.func.sdc
+set extra_sdc [lmap name [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIEW_EXTRA_SDC) : {}}] {string cat $folder/ $name}]
 set tag "$level $corner"
 
 proc fail {message} {
@@ -16,7 +17,7 @@ proc fail {message} {
 }
 
 # Stop at the first file that is not there
-foreach file [list $lef $lib $sdc] {
+foreach file [list $lef $lib $sdc {*}$extra_sdc] {
   if {![file isfile $file]} {
     fail "no file $file"
   }
@@ -135,6 +136,12 @@ set out [open $view_sdc w]
 puts -nonewline $out $text
 close $out
 read_sdc $view_sdc
+
+# Read the constraints handed off for the abstract, after the block's own
+foreach file $extra_sdc {
+  read_sdc $file
+  puts "views: read $file after the functional SDC"
+}
 puts "views: SDC gives [llength [all_clocks]] clocks: [lsort [lmap clock [all_clocks] {get_name $clock}]]"
 
 # Report the worst path through each port group, as setup and as hold
