@@ -48,6 +48,10 @@ from the routed database of its level.
    * - SDC
      - ``func``, ``shift``
      - the block's own constraints, which hold the port budgets below
+   * - SDC for the Liberty views
+     - ``func``
+     - ``cfg_clk`` and the host ports' two-cycle paths in your chip (see
+       Port budgets)
 
 The file ``signoff/due_top.sources.toml`` holds the bump feed points that the
 drop analysis assumed (see Power).
@@ -414,20 +418,43 @@ A few paths carry bounds of their own:
 - At the MAC inputs the data may change at the clock edge, and the block
   meets hold there on its own.
 
-Read the AXI4-Lite arcs of the Liberty views with care. The views have no
-``cfg_clk`` pin, since ``cfg_clk`` is made inside the block, so every arc of
-an ``s_axil_*`` pin is referenced to ``core_clk`` and is timed with one
-``core_clk`` period (813.8 ps). Inside the block these ports are on
-``cfg_clk``, which is open every other ``core_clk`` cycle, and the block's
-own constraints and sign-off time them against ``cfg_clk`` with the 895 ps
-budgets of the table above, on its period of 1,627.6 ps. Read with one
-``core_clk`` period under the block's constraints, the views miss setup on
-every host port group, by 317.2 to 620.8 ps at SS, 245.4 to 432.5 ps at TT
-and 204.1 to 329.4 ps at FF (``make check-views`` on the layout of commit
-``eb2908b``, record Hand-off views). The miss is in the view and not in the
-layout. Time these paths in your chip as two-cycle paths of ``core_clk``,
-launched and captured on the edges that ``cfg_clk_out`` carries, or hold
-them to the budgets above.
+The Liberty views have no ``cfg_clk`` pin, since ``cfg_clk`` is made
+inside the block, so every arc of an ``s_axil_*`` pin is referenced to
+``core_clk``. Inside the block these ports are on ``cfg_clk``, which rises
+on every second rising edge of ``core_clk``, and the budgets above count
+on its period of 1,627.6 ps. Read with one ``core_clk`` period, the views
+miss setup on every host port group, by up to 620.8 ps at SS (``make
+check-views`` at commit ``fde0a71`` on the views of release 1.0, record
+Hand-off views).
+
+Read ``due_top.abstract.func.sdc`` from the views after your own clocks
+and before your host fabric's constraints. It expects one instance of
+``due_top`` and:
+
+- defines ``cfg_clk`` as a generated clock on the instance's
+  ``cfg_clk_out`` pin, from the clock at its ``core_clk`` pin, which it
+  takes to be named ``core_clk`` (set ``due_top_core_clock`` to your name
+  for it before reading the file);
+- gives the paths from ``cfg_clk`` to the host input pins a setup
+  multicycle of 2 and a hold multicycle of 1, both counted in ``core_clk``
+  periods at the end;
+- gives the paths from the ``core_clk`` pin through the host output pins
+  to ``cfg_clk`` a setup multicycle of 2 and a hold multicycle of 1, both
+  counted at the start.
+
+Clock your host fabric with this ``cfg_clk``. A path that you launch on
+``core_clk`` into a host pin keeps one ``core_clk`` period, and the raw
+resets' arcs to the handshakes keep the bound above. ``s_axil_wstrb`` and
+bits 1 and 0 of both addresses reach no register and have no arcs, so your
+timer may warn that the file names them as endpoints.
+
+The two-cycle paths are exact because every timed path from and to the
+host ports inside the block launches and captures on ``cfg_clk``, as ``make
+check-views`` shows on the routed netlist. Read with the file, the views
+meet the block's budgets on every host port group with at least +193.0 ps
+of setup at SS, +381.3 ps at TT and +484.4 ps at FF, and the hold slacks
+do not change (``make check-views`` at commit ``fe043c0`` on the views of
+release 1.0, record Hand-off views).
 
 The clock uncertainties are 25 ps of setup on ``core_clk``, 50 ps on
 ``cfg_clk``, 75 ps on ``rx_clk`` and ``tx_clk`` and 100 ps on ``scan_clk``,

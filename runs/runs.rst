@@ -186,6 +186,17 @@ only. The record of each run is named in the last column.
      - not run
      - 24 files, 630,998,457 bytes
      - ``views.rst``
+   * - both levels, hand-off views of release 1.0 with the top abstract's
+       constraints, read by ``make check-views`` at fe043c0
+     - bf1b35a
+     - lane +47.9 at its ports; top +193.0 on its abstract, the host
+       ports +193.0 to +496.6 (estimate)
+     - not run
+     - lane +30.1; top +89.4 (estimate)
+     -
+     - not run
+     - 25 files, 631,001,170 bytes
+     - ``views.rst``
    * - lane, routed, hold repaired once at 10 ps between registers and
        20 ps on the ports, outline 48.60 x 191.16 um
      - bf1b35a
