@@ -4,13 +4,52 @@ Release 1.0
 Release 1.0 is the layout of commit ``c24695c``: the RTL frozen at
 ``bf1b35a``, the floorplan frozen at ``2808af4``, the lane's hold repair of
 record Hold cells and the top's trunk of record Top clock trunk against the
-clock tree budget. This record holds the whole sign-off run that judged it,
-made by ``make signoff`` with the installed sign-off command (version 1.6d).
+clock tree budget. Two whole sign-off runs judged it, both made by ``make
+signoff`` with the installed sign-off command (version 1.6d). The first, at
+``c24695c``, recorded the figures in ``runs/signoff.csv``. The second, at
+the release commit ``fde0a71`` (tag ``v1.0``), which changed only documents
+since ``c24695c``, applied the command's release bars and compared its
+figures with that record. Both gave ``SIGNOFF PASS`` at both levels, and
+every project check passed in both.
 
-How the run was made
---------------------
+Run with the release bars
+-------------------------
 
-The run was made in a checkout of its own, with a build folder that started
+The release bars' run was made in a checkout of its own at ``fde0a71``,
+whose build folder started empty, with::
+
+    make signoff THREADS=8 SIGNOFF_JOBS=13 RELEASE=1
+
+It began at 03:07 UTC and ended at 05:49 UTC (2 hours 42 minutes), with
+exit status 0. It built the lane and the top from synthesis to GDS and
+their views, judged the lane, then the top, then ran the project's own
+checks and their bad-input cases. Other work shared the machine during the
+run, which made it 15 minutes longer than the recording run.
+
+::
+
+    SIGNOFF PASS due_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS due_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+At each level the record check passed 19 of 19 figures against
+``runs/signoff.csv``, and every figure of the two reports equals the
+recording run's, the slacks to the femtosecond. The lane's final netlist,
+database and SPEF and the top's final netlist and SPEF have the same
+sha256 sums as the recording run's (``e5199f49...`` for the lane's netlist,
+``b8024ad6...`` for the top's). The project checks printed the same lines
+as in the recording run below, and each bad-input case failed as it must.
+The routed budget tables that ``make check-clocks`` wrote equal
+``runs/clock_budget_top.rst`` and ``runs/clock_budget_lane.rst`` below
+their titles.
+
+The lane's levels check is not applicable, since the lane holds no
+hardened block. At the top it passed on the lane's run above. Nothing was
+open: ``signoff/pending`` and ``tb/pending`` are empty.
+
+Recording run
+-------------
+
+The recording run was made in a checkout of its own, with a build folder that started
 empty at commit ``eb2908b``. There the lane was built from synthesis to its
 views, on eight threads. The top was then built on four threads by the
 Makefile's default of the time, and that build was stopped at its global
@@ -29,17 +68,14 @@ top's final netlists and SPEF are byte for byte those of the builds that
 the project's checks in records Hold cells and Top clock trunk against the
 clock tree budget read (their sha256 sums were compared).
 
-The run was not made with the sign-off command's release bars
-(``--release``). A release compares its figures with ``runs/signoff.csv``
-and records none (the command stops with "CI and releases compare figures
-with the record; write it in a run of your own"), so it needs a recording
-run before it, and two whole runs did not fit the session. A first attempt
-with both options stopped at once on that message, and a recording run of a
-few checks alone was stopped in its power check to start this whole run.
-The Makefile now gives ``--release`` alone when ``RELEASE=1``.
+This run was not made with the release bars, because a release compares
+its figures with ``runs/signoff.csv`` and records none (the command stops
+with "CI and releases compare figures with the record; write it in a run of
+your own"). The run with the release bars above followed it. The Makefile
+gives ``--record`` by default and ``--release`` alone when ``RELEASE=1``.
 
 Lane
-----
+~~~~
 
 ::
 
@@ -86,7 +122,7 @@ They are the survivors of the earlier runs of this testbench
 (``runs/signoff.rst``), and their reasons are given there.
 
 Top
----
+~~~
 
 ::
 
@@ -137,7 +173,7 @@ modules and 95 and 96 of the control draw, those of the earlier runs of this
 testbench, with their reasons in ``runs/signoff.rst``.
 
 Project checks
---------------
+~~~~~~~~~~~~~~
 
 The same ``make signoff`` ran the project's own checks after both levels,
 on the same layout. Each passed, and each bad-input case failed as it must.
@@ -177,12 +213,13 @@ The whole ``make signoff`` took 2 hours 27 minutes, the views included.
 Not checked
 -----------
 
-- The release bars (``--release``) were not run, as said above.
-- ``make check-views`` is not part of ``make signoff``. Run on the same
-  layout (record Hand-off views), it fails on the top abstract's host
-  ports, which the abstract times on one ``core_clk`` period.
+- ``make check-views`` is not part of ``make signoff``. Run on the views of
+  the recording run at commit ``fe043c0``, with the top abstract's
+  constraints for the chip, it passes every step (record Hand-off views).
 - Equivalence and the RTL comparison hold ``scan_en`` at 0 and leave the
   ``scan_out`` ports out; the scan shift check covers the chains.
 - DRC covers about a quarter of each level's windows, and no device is
   extracted for LVS.
-- The lane's control survivors 102, 106 and 112 have not been analysed.
+- The mutant survivors listed above have the reasons given in
+  ``runs/signoff.rst``, except the lane's control survivors 102, 106 and
+  112, which were not analysed when these runs were made.

@@ -235,6 +235,26 @@ only. The record of each run is named in the last column.
      - 0
      - 6,427.7 um2 of the top's own cells, die 128,595 um2
      - ``release.rst``
+   * - lane, release 1.0 run with the release bars at ``fde0a71``,
+       SIGNOFF PASS, record check 19 of 19
+     - bf1b35a
+     - +13.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 5,512.6 um2, 61.7%
+     - ``release.rst``
+   * - top, release 1.0 run with the release bars at ``fde0a71``,
+       SIGNOFF PASS, record check 19 of 19
+     - bf1b35a
+     - +22.5
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 6,427.7 um2 of the top's own cells, die 128,595 um2
+     - ``release.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
