@@ -85,3 +85,22 @@ check-flat-timing-case:
 	@grep -q 'missing .*absent_SS.spef' $(FLAT_CASE)/absent.log || \
 	  { echo "check-flat-timing-case: the check failed without naming the missing file" >&2; exit 1; }
 	@echo "check-flat-timing-case: the check failed on the short period and on the missing wires, as it must"
+
+# Proof that a live match entry is always a valid one
+# Mutant 18 of the lane's draw sets an entry's valid bit where it retires;
+# the proof shows that the bit is already set there.
+.PHONY: prove-entry-life prove-entry-life-case
+
+prove-entry-life:
+	@mkdir -p $(CHECK_OUT)
+	cd tests/formal && sby -f -d ../../$(CHECK_OUT)/entry_life entry_life.sby > ../../$(CHECK_OUT)/entry_life.log 2>&1; \
+	  status=$$?; grep -E 'summary|DONE' ../../$(CHECK_OUT)/entry_life.log; exit $$status
+
+prove-entry-life-case:
+	@mkdir -p $(CASES_OUT)
+	@if bash tests/cases/entry_life_spurious_done.sh $(CASES_OUT)/entry_life > $(CASES_OUT)/entry_life.log 2>&1; then \
+	  tail -5 $(CASES_OUT)/entry_life.log; echo "prove-entry-life-case: the proof passed a port that pops on a stray done" >&2; exit 1; fi
+	@grep -q 'failed assertion' $(CASES_OUT)/entry_life.log || \
+	  { tail -20 $(CASES_OUT)/entry_life.log; echo "prove-entry-life-case: the job failed without a counterexample" >&2; exit 1; }
+	@grep -E 'failed assertion' $(CASES_OUT)/entry_life.log
+	@echo "prove-entry-life-case: the proof failed on the port that pops on a stray done, as it must"
