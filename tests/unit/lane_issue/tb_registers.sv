@@ -250,6 +250,17 @@ module tb_registers;
     repeat (4) @(posedge clk);
     check_all_reads("after the carry");
 
+    // The top byte takes its first carry only after 2^24 events, which the block testbench cannot
+    // reach, so one seed counts that far
+    if (seed == 1) begin
+      $display("tb_registers: counters across the carry into their top byte");
+      pulsing_all = 1'b1;
+      repeat ((1 << 24) + $urandom_range(0, 200)) @(posedge clk);
+      pulsing_all = 1'b0;
+      repeat (4) @(posedge clk);
+      check_all_reads("after the carry into the top byte");
+    end
+
     // Step each counter through a full low byte one event at a time
     $display("tb_registers: single events across a byte boundary");
     for (int step = 0; step < 260; step++) begin
@@ -284,7 +295,7 @@ module tb_registers;
 
   // Stop a run that hangs
   initial begin
-    #1ms;
+    #20ms;
     $display("FAIL tb_registers: time-out");
     $error("tb_registers timed out");
     $finish;
