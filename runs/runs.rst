@@ -224,6 +224,16 @@ only. The record of each run is named in the last column.
      - 0
      - 6,427.7 um2 of the top's own cells, die 128,595 um2
      - ``release.rst``
+   * - both levels, mutants check alone after the new tests, commit
+       ``d75cc6d``
+     - bf1b35a
+     -
+     -
+     -
+     -
+     -
+     - caught: lane 27 of 30 and 19 of 20, top 26 of 30 and 18 of 20
+     - ``mutants.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
@@ -231,4 +241,5 @@ every register-to-register path of the placed lane meets with +11.1 ps, and
 the clock tree stage closes the ports (+6.0 ps routed).
 
 The matcher's rate is a simulation figure, so its row has no timing and gives
-the measured cycles a header in the area column.
+the measured cycles a header in the area column. The mutants row likewise
+gives the mutants caught in that column.
