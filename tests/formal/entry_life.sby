@@ -1,3 +1,5 @@
+# Match entry life proof
+
 [options]
 mode prove
 
