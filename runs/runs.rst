@@ -224,6 +224,16 @@ only. The record of each run is named in the last column.
      - 0
      - 6,427.7 um2 of the top's own cells, die 128,595 um2
      - ``release.rst``
+   * - top, routed, hold repair of missed ends only, chains ordered by
+       arrival, bank region aimed earlier (commit 7f894c2, four threads)
+     - bf1b35a
+     - +11.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 3,648 hold cells of 34,757 placed instances
+     - ``top_hold_study.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
