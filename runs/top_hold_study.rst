@@ -3,8 +3,9 @@ Top hold cells
 
 The routed top of release 1.0 holds 11,818 hold cells among its 42,894
 placed instances (27.6%, against the aim of 5%). This record finds where they
-come from and changes the top's layout scripts to need fewer. The change is
-not the released layout: a later whole sign-off run judges it.
+come from and changes the top's layout scripts to need fewer. A sign-off run
+of the changed top failed on hold by 0.8 ps at four SRAM pins, so the change
+was set back and the release's layout stands.
 
 Where the cells come from
 -------------------------
@@ -271,6 +272,88 @@ while the flat check's mean takes in the lanes' flops too (415.8 ps). The
 repair's default had padded those paths although they met their margin, so
 they read +27 ps or more flat in the release.
 
+Sign-off run
+------------
+
+The layout of ``7f894c2`` was judged by the sign-off command at the top,
+merged with the main line as commit ``69118aa``, in a checkout whose build
+folder was a copy of the release bars' run's. The lane's stages were checked
+by their inputs' checksums: the global route stage ran again because
+``flow/hold.tcl`` changed, and gave the same database, so the lane's views
+and its sign-off report of the release stood. The top's stages up to
+``repair.odb`` were taken from that run (``make -o``), and the tree stage and
+all after it ran on eight threads::
+
+    make signoff SIGNOFF_LEVELS=top THREADS=8 SIGNOFF_JOBS=12 -o build/top/synth/due_top.v \
+      -o build/top/floorplan.odb -o build/top/scan.odb -o build/top/pdn.odb \
+      -o build/top/place.odb -o build/top/repair.odb
+
+The eight-thread build gave the four-thread one's figures: 47 cells added
+in the ECO stage and 3,648 hold cells of 34,757 placed instances. The sign-off
+command took 52 minutes at the top, and failed on hold alone::
+
+    FAIL  slack        34 of 36 items passed, 503 s
+            fail hold/func/FF: -0.00084 ns (at least 0), u_capture.centre_data[449]$_DFF_P_/QN to u_capture.u_capture_sram7.u_macro/wd_in[1]; 4 of 20279 endpoints miss, by 0.002322 ns in all
+            fail hold/shift/FF: -0.00084 ns (at least 0), u_capture.centre_data[449]$_DFF_P_/QN to u_capture.u_capture_sram7.u_macro/wd_in[1]; 4 of 20279 endpoints miss, by 0.002322 ns in all
+    SIGNOFF FAIL due_top (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - ``69118aa``
+   * - setup slack, worst
+     - +22.5 ps
+     - +21.2 ps
+   * - hold slack, worst (FF, both modes)
+     - +11.8 ps
+     - -0.8 ps, four capture SRAM write-data pins
+   * - placed instances, cell area of the top
+     - 42,894, 6,427.7 um2
+     - 34,757, 5,890.4 um2
+   * - utilization with the macros
+     - 72.6%
+     - 72.2%
+   * - power, workload at TT (estimate)
+     - 123.0 mW
+     - 122.9 mW
+   * - static IR drop, VSS (estimate)
+     - 1.11%
+     - 1.11%
+   * - mutants caught
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+
+The same ``make signoff`` then ran the project's own checks on this
+layout, and each passed with its bad-input case failing as it must: clocks
+(``core_clk`` 506.7 ps insertion, 70.9 ps skew, 0 misses), clock slew,
+utilization, channels, gating, SLVT (3.0%), IR (sums 1.204% and 1.523%),
+scan shift (80,892 of 80,892 flops), four-state, and flat timing with the
+figures given above (+0.4 ps of hold in ``shift`` at SS, +8.0 ps at FF).
+Flat timing reads the SRAM pins with the flow's delay calculation, so it
+does not see the sign-off miss below.
+
+The four ends are write-data pins of ``u_capture_sram4``, ``sram6`` and
+``sram7``, whose clock comes through the capture region's SRAM branch. The
+same path, timed by the flow's own session on the final database and its
+extracted wires at FF (``report_checks -path_delay min`` to
+``u_capture.u_capture_sram7.u_macro/wd_in[1]``), holds by +13.4 ps. The
+14.2 ps between the two readings lies on the SRAM clock: the flow has it at
+the pin at 310.5 ps, sign-off at 323.4 ps. Most of it is one stage, the
+branch buffer ``clock_sram_capture_u_capture_u_capture_sram4_u_macro_u_capture_u_capture_sram7_u_macro``
+(BUFx16f), which drives a long wire along the SRAMs: 80.1 ps in the flow's
+delay calculation and 91.4 ps in sign-off's. The release's default padding
+had left these pins 15 ps or more over their margin, which covered the gap.
+Two fixes follow from it, and neither was run: split that branch so that no
+stage drives a long resistive wire, and repair the SRAM pins at a margin
+that covers what sign-off reads on their branches (about 15 ps more than the
+flow there), as the ports already get.
+
+The layout change was therefore not kept: commit ``69118aa`` and its parents
+stay in the history, and the flow was set back to the release's scripts in
+the commits after it. ``runs/signoff.csv`` keeps the release's figures.
+
 What remains and what was not run
 ---------------------------------
 
@@ -285,10 +368,9 @@ took the tree builder's buffer off each receive port and resized the one
 behind each test multiplexer saved only 164 port cells, and is not in the
 flow.
 
-- No sign-off run was made: a later whole run judges this change, and only
-  its ``SIGNOFF PASS`` counts.
-- The views, the GDS, the IR check and the equivalence check were not run on
-  the new layout, and the layouts of ``ca85d25`` were not routed.
+- The sign-off run above failed on hold at four SRAM pins, so the change
+  is not the released layout, and the flow is the release's again.
+- The layouts of ``ca85d25`` were not routed.
 - The setup repair at the tree stage still pads hold with the repair's
   default (201 to 229 cells), because the option is given to the hold
   repairs only.
