@@ -265,6 +265,26 @@ only. The record of each run is named in the last column.
      -
      - caught: lane 27 of 30 and 19 of 20, top 26 of 30 and 18 of 20
      - ``mutants.rst``
+   * - top, routed, hold repair of missed ends only, chains ordered by
+       arrival, bank region aimed earlier (commit 7f894c2, four threads)
+     - bf1b35a
+     - +11.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - 3,648 hold cells of 34,757 placed instances
+     - ``top_hold_study.rst``
+   * - top, the same change at ``69118aa``, eight threads, sign-off run
+       at the top, SIGNOFF FAIL on hold at four SRAM pins
+     - bf1b35a
+     - +21.2
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - 3,648 hold cells of 34,757 placed instances, 5,890.4 um2
+     - ``top_hold_study.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
