@@ -157,13 +157,8 @@ pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] co
 # The bank regions are padded below their gates, so that their SRAM branches
 # keep their own time. Their wide trees read about 30 ps later on the global
 # route than on the extracted routed wires that sign-off times, so their
-# registers are aimed later here. The bank region is aimed 15 ps earlier
-# than that: the lanes' descriptor writes and verdicts and the top's own
-# registers launch into it, and every picosecond that it came later cost
-# hold cells on those paths, which hold repair times on these estimates.
-# The capture region keeps 30 ps, because the crossbar's select paths from
-# the top's registers into it have little setup slack.
-set bank_route_offsets {capture 30.0 bank 15.0}
+# registers are aimed that much later here.
+set bank_route_offset 30.0
 foreach {region gate_name} {capture capture_gate bank bank_gate} {
   set register_loads {}
   foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {
@@ -171,7 +166,7 @@ foreach {region gate_name} {capture capture_gate bank bank_gate} {
       lappend register_loads $iterm
     }
   }
-  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + [dict get $bank_route_offsets $region]}]
+  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + $bank_route_offset}]
 }
 pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk 400.0
 # The SRAMs are clocked a little ahead of their registers, which spares hold
@@ -210,25 +205,15 @@ estimate_parasitics -global_routing
 set pins [clock_pins]
 report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
 
-# Order the top's chains by the tree's arrivals
-# Stitched by place, a link between two leaves of one region could have its
-# capturing flop clocked up to 40 ps after the launching one at FF.
-global_route -start_incremental
-source [file dirname [info script]]/scan_order.tcl
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-
 # Repair setup at SS, then hold at both corners and in both modes
 # Hold repair may use the kit's delay cells, which the bar on the smallest
 # cells keeps from every other step. One of them stands for three or four
 # buffers, and most hold cells sit on scan links and at the lanes' and SRAMs'
 # pin edges, where the strip is short of room.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-source tools/hold.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_hold 15 10 $hold_cells {*}$hold_repair_options
+repair_hold 15 10 $hold_cells
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose
