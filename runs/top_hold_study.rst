@@ -156,6 +156,11 @@ branch's, about 13 ps at SS):
 Changes
 -------
 
+The changes below are those of commit ``7f894c2`` and its parents.
+``tools/hold.tcl`` and ``flow/top/scan_order.tcl``, and the probe's
+``TRIAL_OPTIONS=flow``, exist only at those commits, since the flow was set
+back after the sign-off run below.
+
 - Every hold repair of the top (tree stage, global route, ECO stage) pads
   only the ends that miss their margin, by the option of ``tools/hold.tcl``.
   The margins stay at 15 ps for ports and 10 ps for the rest. The lane keeps
