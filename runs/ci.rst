@@ -111,3 +111,12 @@ shared lock folder beside them, so it reported N/A in both runs.
 A later clean clone of commit ``c61c4c4``, with an empty HOME and nothing
 else running on the machine, passed every step in 1,037 s, the top's
 mutants and coverage the longest chain at 1,036 s.
+
+A clean clone of commit ``d22396a``, which added the tests of record Mutant
+survivors, with an empty HOME, passed every step in 2,681 s (``time
+.ci/run`` under ``nice``). The machine was running a sign-off run at the
+top on twelve cores at the same time (load 25 to 29), so that time says
+little about a quiet machine. The longest chains were the top's mutants and
+coverage (2,679 s) and the unit tests (2,351 s), which now count 2^24
+events on every lane counter in one seed of the registers test. CI was not
+timed on a quiet machine at this commit.
