@@ -6,8 +6,8 @@
 # thousands of buffer chains. The paths between registers get 10 ps. The ports
 # keep 20, because sign-off times each corner against its own registers' mean
 # arrival and read port paths 6 to 10 ps worse than the flow. The delay cells
-# stand for three or four buffers each.
-proc repair_hold {port_margin register_margin cells} {
+# stand for three or four buffers each. Further options go to both repairs.
+proc repair_hold {port_margin register_margin cells args} {
   set registers [all_registers]
   unset_dont_use $cells
 
@@ -18,7 +18,7 @@ proc repair_hold {port_margin register_margin cells} {
   }
   set_mode func
   puts "hold: paths of the ports with a margin of $port_margin ps"
-  repair_timing -hold -hold_margin $port_margin
+  repair_timing -hold -hold_margin $port_margin {*}$args
 
   # Repair every path at the registers' margin
   foreach mode {func shift} {
@@ -27,6 +27,6 @@ proc repair_hold {port_margin register_margin cells} {
   }
   set_mode func
   puts "hold: every path with a margin of $register_margin ps"
-  repair_timing -hold -hold_margin $register_margin
+  repair_timing -hold -hold_margin $register_margin {*}$args
   set_dont_use $cells
 }

@@ -211,9 +211,10 @@ report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
 # buffers, and most hold cells sit on scan links and at the lanes' and SRAMs'
 # pin edges, where the strip is short of room.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+source tools/hold.tcl
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
-repair_hold 15 10 $hold_cells
+repair_hold 15 10 $hold_cells {*}$hold_repair_options
 repair_design -slew_margin 10
 detailed_placement
 check_placement -verbose

@@ -45,8 +45,9 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+source tools/hold.tcl
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Mend the slews of hold cells on long wires

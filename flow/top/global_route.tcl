@@ -21,7 +21,8 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 source flow/hold.tcl
-repair_hold 15 10 $hold_cells
+source tools/hold.tcl
+repair_hold 15 10 $hold_cells {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 tee -file $reports/congestion.rpt { global_route -end_incremental -congestion_report_file $reports/congestion_edges.rpt -verbose }

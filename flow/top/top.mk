@@ -59,11 +59,11 @@ $(TOP_BUILD)/place.odb: flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/tim
 $(TOP_BUILD)/repair.odb: flow/top/repair.tcl flow/scan_enable_tree.tcl flow/top/timing.tcl $(TOP_BUILD)/place.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/repair.tcl > $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/trunk.tcl flow/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl tools/layout.tcl \
+$(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/trunk.tcl flow/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl tools/layout.tcl tools/hold.tcl \
   constraints/due_top.shift.sdc $(TOP_BUILD)/repair.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/cts.tcl > $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/global_route.odb: flow/top/global_route.tcl flow/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/global_route.odb: flow/top/global_route.tcl flow/hold.tcl tools/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/cts.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log
 	@grep '^route:' $(TOP_BUILD)/global_route.log
 
@@ -72,7 +72,7 @@ $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_BUILD)/global_route.odb
 	@grep '^route:' $(TOP_BUILD)/route.log
 
 # Setup and hold repair on the extracted routed wires, and their routing
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/timing.tcl $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/timing.tcl tools/hold.tcl $(TOP_BUILD)/route.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/eco.tcl > $(TOP_BUILD)/eco.log
 	@grep '^eco:' $(TOP_BUILD)/eco.log
 
