@@ -205,6 +205,15 @@ estimate_parasitics -global_routing
 set pins [clock_pins]
 report_regions $results/reports/cts_clocks.rpt $pins {SS FF} $lane_tables
 
+# Order the top's chains by the tree's arrivals
+# Stitched by place, a link between two leaves of one region could have its
+# capturing flop clocked up to 40 ps after the launching one at FF.
+global_route -start_incremental
+source [file dirname [info script]]/scan_order.tcl
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # Repair setup at SS, then hold at both corners and in both modes
 # Hold repair may use the kit's delay cells, which the bar on the smallest
 # cells keeps from every other step. One of them stands for three or four

@@ -59,7 +59,7 @@ $(TOP_BUILD)/place.odb: flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/tim
 $(TOP_BUILD)/repair.odb: flow/top/repair.tcl flow/scan_enable_tree.tcl flow/top/timing.tcl $(TOP_BUILD)/place.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/repair.tcl > $(TOP_BUILD)/repair.log
 
-$(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/trunk.tcl flow/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl tools/layout.tcl tools/hold.tcl \
+$(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/trunk.tcl flow/top/scan_order.tcl flow/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl tools/layout.tcl tools/hold.tcl \
   constraints/due_top.shift.sdc $(TOP_BUILD)/repair.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/cts.tcl > $(TOP_BUILD)/cts.log
 
