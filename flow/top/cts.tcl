@@ -157,8 +157,13 @@ pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] co
 # The bank regions are padded below their gates, so that their SRAM branches
 # keep their own time. Their wide trees read about 30 ps later on the global
 # route than on the extracted routed wires that sign-off times, so their
-# registers are aimed that much later here.
-set bank_route_offset 30.0
+# registers are aimed later here. The bank region is aimed 15 ps earlier
+# than that: the lanes' descriptor writes and verdicts and the top's own
+# registers launch into it, and every picosecond that it came later cost
+# hold cells on those paths, which hold repair times on these estimates.
+# The capture region keeps 30 ps, because the crossbar's select paths from
+# the top's registers into it have little setup slack.
+set bank_route_offsets {capture 30.0 bank 15.0}
 foreach {region gate_name} {capture capture_gate bank bank_gate} {
   set register_loads {}
   foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {
@@ -166,7 +171,7 @@ foreach {region gate_name} {capture capture_gate bank bank_gate} {
       lappend register_loads $iterm
     }
   }
-  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + $bank_route_offset}]
+  pad_branch $region $register_loads [dict get $pins $region] core_clk [expr {$register_target + [dict get $bank_route_offsets $region]}]
 }
 pad_branch cfg [list [$cfg_gate findITerm CLK]] [dict get $pins cfg] cfg_clk 400.0
 # The SRAMs are clocked a little ahead of their registers, which spares hold
