@@ -41,12 +41,13 @@ check-layout-top:
 # Measure the lane for a check of the top
 # The top adds the lane's figures to its own. The lane's run is redone each
 # time, and may fail on its own limits: only its figures are needed here.
+# A check that the lane cannot pass alone prints its figure as measured.
 layout_lane_figures = $(if $(filter top,$(2)),@mkdir -p $(LAYOUT_LANE_RESULTS); rm -f $(LAYOUT_LANE_RESULTS)/$(1).figures; \
   echo "check-$(1): measuring the lane for the top"; \
   CHECK=$(1) LEVEL=lane CHECK_THREADS=$(LAYOUT_THREADS) CHECK_RESULTS=$(LAYOUT_LANE_RESULTS) \
     DATABASE=build/lane/final/due_lane.odb PARASITICS=build/lane/final/due_lane_CORNER.spef \
     $(LAYOUT_TOOL) checks/$(1).tcl > $(LAYOUT_LANE_RESULTS)/$(1).log 2>&1; \
-  grep '^check: \(PASS\|FAIL\)' $(LAYOUT_LANE_RESULTS)/$(1).log; \
+  grep '^check: \(PASS\|FAIL\|measured\)' $(LAYOUT_LANE_RESULTS)/$(1).log; \
   test -s $(LAYOUT_LANE_RESULTS)/$(1).figures || { echo "check-$(1): the lane's run wrote no figures" >&2; exit 1; })
 
 # Run a check of the level, with a verdict line also where the session stopped

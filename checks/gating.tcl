@@ -101,15 +101,20 @@ foreach {group count} [lrange $ranked 0 19] {
   puts [format "check:   ungated %5d flops in %s" $count $group]
 }
 
-# Judge the share over the block
-# A lane's flops count as gated at the top, where the regional gate above the
-# lane's clock pin is seen, so the lane's run only measures them.
+# Write the level's figures for the top
 write_figures gating [dict create flops $flops gated $gated]
 set share [expr {double($counted_gated) / $counted_flops}]
+
+# Print the lane's share as a measurement, without a verdict
+# A lane's flops count as gated at the top, where the regional gate above the
+# lane's clock pin is seen, so the lane's run only measures them.
 if {$level eq "lane"} {
-  cannot_run [format "the share is block-wide and counts the regional gate above each lane's pin, which only the top holds; the lane has %d of %d flops (%.1f%%) behind its own gates" \
-    $gated $flops [expr {100 * $share}]]
+  puts [format "check: measured %s (%s): %d of %d core_clk flops (%.1f%%) behind the lane's own gates, for the top's share" \
+    $check $level $gated $flops [expr {100 * $share}]]
+  exit 0
 }
+
+# Judge the share over the block
 judge {$share >= $least_share} [format "%d of %d core_clk flops behind a regional or local gate (%.1f%%), at least %.0f%%" \
   $counted_gated $counted_flops [expr {100 * $share}] [expr {100 * $least_share}]]
 verdict $failures [format "gated share %.1f%% (%d of %d core_clk flops), at least %.0f%%" [expr {100 * $share}] \

@@ -204,9 +204,15 @@ scan shift check regenerated ``checks/scan_flops_lane.rst`` and
 ``checks/scan_flops_top.rst``. The run recorded both levels' figures in
 ``runs/signoff.csv``.
 
-The gating check of the top measures the lane first, and that measurement
-prints "cannot run" at the lane by design, since the share counts the
-regional gate above each lane; the top's check then passes.
+The gating check of the top measures the lane first, because the share
+counts the regional gate above each lane, which only the top holds. At the
+release commit that measurement printed a FAIL line with "cannot run" at the
+lane by design, although it failed nothing, and the top's check then passed.
+The check now prints that step as a measurement, and ``make check-gating
+LEVEL=top`` on this layout gives::
+
+    check: measured gating (lane): 6072 of 7793 core_clk flops (77.9%) behind the lane's own gates, for the top's share
+    check: PASS gating (top): gated share 99.3% (70098 of 70594 core_clk flops), at least 90%
 
 The whole ``make signoff`` took 2 hours 27 minutes, the views included.
 
