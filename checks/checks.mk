@@ -153,3 +153,33 @@ check-case-ir:
 	tclsh tests/cases/ir_lane_drop_high.tcl $(LAYOUT_CASE_DIR)/ir
 	@$(call layout_expect_failure,ir,LEVEL=top IR_REPORTS=$(LAYOUT_CASE_DIR)/ir/*/report.json TOP_IR_REPORT=$(LAYOUT_CASE_DIR)/ir/top_ir.rpt \
 	  tclsh checks/ir.tcl,MISS  VSS lane)
+
+# Hold cells among the placed instances of each level's final netlist
+# Hold cells are the repair's own hold<number> instances and every other
+# instance of the kit's delay cells. The repair also swaps delay cells in for
+# buffers that were there before it, mostly the input port buffers, and those
+# keep their names.
+LANE_NETLIST ?= build/lane/final/due_lane.v
+TOP_NETLIST ?= build/top/final/due_top.v
+HOLD_CASE_DIR := $(LAYOUT_CASE_DIR)/hold_cells
+CHECK_TARGETS += count-hold-cells count-hold-cells-case
+
+.PHONY: count-hold-cells count-hold-cells-case
+
+count-hold-cells:
+	python3 runs/scripts/hold_cells.py lane=$(LANE_NETLIST) top=$(TOP_NETLIST)
+
+# Count a lane netlist with an unnamed instance and one cut in half
+count-hold-cells-case:
+	bash tests/cases/hold_cells_broken_netlist.sh $(LANE_NETLIST) $(HOLD_CASE_DIR)
+	@for fault in unparsed truncated; do \
+	  if python3 runs/scripts/hold_cells.py lane=$(HOLD_CASE_DIR)/$$fault.v > $(HOLD_CASE_DIR)/$$fault.log 2>&1; then \
+	    cat $(HOLD_CASE_DIR)/$$fault.log; echo "count-hold-cells-case: the count passed the $$fault netlist" >&2; exit 1; fi; \
+	  grep '^hold cells: FAIL' $(HOLD_CASE_DIR)/$$fault.log || \
+	    { cat $(HOLD_CASE_DIR)/$$fault.log; echo "count-hold-cells-case: the count failed on the $$fault netlist without a FAIL line" >&2; exit 1; }; \
+	done
+	@grep -q 'unparsed line: HB[1-4]xp67_ASAP7_75t_[A-Z]* (' $(HOLD_CASE_DIR)/unparsed.log || \
+	  { echo "count-hold-cells-case: the count failed without naming the unnamed instance" >&2; exit 1; }
+	@grep -q 'the netlist ends' $(HOLD_CASE_DIR)/truncated.log || \
+	  { echo "count-hold-cells-case: the count failed without naming the cut" >&2; exit 1; }
+	@echo "count-hold-cells-case: the count failed on both broken netlists, as it must"
