@@ -129,7 +129,7 @@ $(LANE)/5_cts.odb: $(INPUTS)/cts.sha
 	@cat $(LANE)/reports/cts_clocks.rpt
 
 # Global route, repair on its wires, and the congestion report
-$(INPUTS)/global_route.sha: $(LANE)/5_cts.odb flow/global_route.tcl flow/hold.tcl $(FLOW_MODES) FORCE
+$(INPUTS)/global_route.sha: $(LANE)/5_cts.odb flow/global_route.tcl flow/hold.tcl tools/hold.tcl $(FLOW_MODES) FORCE
 	$(hash_inputs)
 $(LANE)/6_global_route.odb: $(INPUTS)/global_route.sha
 	$(LANE_LAYOUT) flow/global_route.tcl $(call log_to,$(LANE)/global_route.log)
@@ -142,9 +142,21 @@ $(LANE)/7_route.odb: $(INPUTS)/route.sha
 	$(LANE_LAYOUT) flow/route.tcl $(call log_to,$(LANE)/route.log)
 	@grep '^route:' $(LANE)/route.log
 
+# Routed wires, extracted as sign-off extracts them
+# The layout tool's own extraction read long clock wires up to 21 ps faster
+# than sign-off's (runs/flow_signoff_hold.rst), so the routed timing of both
+# levels reads this extraction.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+EXTRACT = openroad -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl
+$(INPUTS)/route_spef.sha: $(LANE)/7_route.odb flow/extract.tcl FORCE
+	$(hash_inputs)
+$(LANE)/7_route.spef: $(INPUTS)/route_spef.sha
+	EXTRACT_LEFS="$(KIT_LEFS)" EXTRACT_DEF=$(LANE)/7_route.def EXTRACT_SPEF=$@ $(EXTRACT) $(call log_to,$(LANE)/route_spef.log)
+
 # Final database, DEF, netlist and SPEF, and the routed timing
 LANE_FINAL := $(LANE)/final/due_lane
-$(INPUTS)/final.sha: $(LANE)/7_route.odb flow/final.tcl flow/checks.tcl $(FLOW_MODES) FORCE
+$(INPUTS)/final.sha: $(LANE)/7_route.odb $(LANE)/7_route.spef flow/final.tcl flow/checks.tcl $(FLOW_MODES) FORCE
 	$(hash_inputs)
 $(LANE_FINAL).odb $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) &: $(INPUTS)/final.sha
 	$(LANE_LAYOUT) flow/final.tcl $(call log_to,$(LANE)/final.log)

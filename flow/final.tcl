@@ -34,19 +34,16 @@ fail_if {[llength $bare]} "[llength $bare] port connections meet logic with no b
 puts "check: every port meets buffers alone"
 
 # Save the routed lane
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
 write_db $final/$design.odb
 write_def $final/$design.def
 write_verilog $final/$design.v
 
-# Extract the wires once for every corner
-# The kit's extraction rules hold a single process corner, so each corner's
-# file carries the same parasitics under its own name.
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Take the routed wires' parasitics for every corner
+# They were extracted from the routed DEF as sign-off extracts them, and this
+# stage changes no wire. The kit's rules hold one process corner, so each
+# corner's file carries the same parasitics under its own name.
 foreach corner {SS TT FF} {
-  write_spef $final/${design}_$corner.spef
+  file copy -force $build/7_route.spef $final/${design}_$corner.spef
 }
 
 # Time both modes on the extracted wires
@@ -55,6 +52,7 @@ foreach corner {SS TT FF} {
 # constraints make, take them once more.
 read_spef $final/${design}_SS.spef
 set ::clock_tree_built 1
+set ::routed_spef $final/${design}_SS.spef
 read_modes
 read_spef $final/${design}_SS.spef
 

@@ -3,30 +3,30 @@
 set_thread_count $::env(THREADS)
 set results $::env(RESULTS_DIR)
 set reports $results/reports
-set eco $results/eco
-file mkdir $reports $eco
+file mkdir $reports
 set corners {SS FF}
 source [file dirname [info script]]/liberty.tcl
 read_db $results/route.odb
 set block [ord::get_db_block]
 
-# Extract the routed wires and time both modes on them
+# Time both modes on the routed wires
 # The router's wires are what the misses were found on, so the repair works
 # from them and not from the global route's estimate, which read the worst
-# setup path about 30 ps better.
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco/due_top.spef
+# setup path about 30 ps better. They were extracted from the routed DEF as
+# sign-off extracts them; the estimates of the repair's new wires take the
+# platform's values, with M8 and M9 given the extraction rules' resistance.
+set wires $results/route.spef
 foreach corner $corners {
-  read_spef -corner $corner $eco/due_top.spef
+  read_spef -corner $corner $wires
 }
 set ::clock_tree_built 1
+set ::routed_spef $wires
 source [file dirname [info script]]/timing.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
 foreach corner $corners {
-  read_spef -corner $corner $eco/due_top.spef
-  read_spef -corner shift_$corner $eco/due_top.spef
+  read_spef -corner $corner $wires
+  read_spef -corner shift_$corner $wires
 }
 report_wns -digits 1
 report_worst_slack -min -digits 1
@@ -120,3 +120,4 @@ if {$violations > 0} {
 }
 
 write_db $results/eco.odb
+write_def $results/eco.def

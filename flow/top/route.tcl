@@ -41,3 +41,4 @@ if {$violations > 0} {
 }
 
 write_db $results/route.odb
+write_def $results/route.def

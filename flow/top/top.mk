@@ -20,6 +20,7 @@ TOP_IMAGE := QT_QPA_PLATFORM=offscreen openroad -exit -threads $(TOP_THREADS)
 # Run the top's stages on their own thread count
 $(TOP_BUILD)/floorplan.odb $(TOP_BUILD)/scan.odb $(TOP_BUILD)/pdn.odb $(TOP_BUILD)/place.odb \
   $(TOP_BUILD)/repair.odb $(TOP_BUILD)/cts.odb $(TOP_BUILD)/global_route.odb $(TOP_BUILD)/route.odb $(TOP_BUILD)/eco.odb \
+  $(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.spef \
   $(TOP_FINAL).odb $(TOP_BUILD)/reports/congestion.rpt $(TOP_BUILD)/reports/ir.rpt \
   $(foreach corner,SS TT FF,$(TOP_BUILD)/abstract/due_top_$(corner).lib): private THREADS = $(TOP_THREADS)
 
@@ -71,14 +72,20 @@ $(TOP_BUILD)/route.odb: flow/top/route.tcl $(TOP_BUILD)/global_route.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/route.tcl > $(TOP_BUILD)/route.log
 	@grep '^route:' $(TOP_BUILD)/route.log
 
+# Routed wires before and after the ECO, extracted as sign-off extracts them
+TOP_LEFS = $(KIT_LEFS) $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(LANE_LEF)
+$(TOP_BUILD)/route.spef $(TOP_BUILD)/eco.spef: $(TOP_BUILD)/%.spef: $(TOP_BUILD)/%.odb flow/extract.tcl
+	EXTRACT_LEFS="$(TOP_LEFS)" EXTRACT_DEF=$(TOP_BUILD)/$*.def EXTRACT_SPEF=$@ $(EXTRACT) \
+	  > $(TOP_BUILD)/$*_spef.log 2>&1 || { tail -n 20 $(TOP_BUILD)/$*_spef.log; exit 1; }
+
 # Setup and hold repair on the extracted routed wires, and their routing
-$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/timing.tcl tools/hold.tcl $(TOP_BUILD)/route.odb
+$(TOP_BUILD)/eco.odb: flow/top/eco.tcl flow/top/timing.tcl tools/hold.tcl $(TOP_BUILD)/route.odb $(TOP_BUILD)/route.spef
 	$(TOP_ENV) $(TOP_RUN) flow/top/eco.tcl > $(TOP_BUILD)/eco.log
 	@grep '^eco:' $(TOP_BUILD)/eco.log
 
 # Final database, DEF, netlist and SPEF at each corner, and the routed timing
 $(TOP_FINAL).odb $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) &: \
-  flow/top/final.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/eco.odb
+  flow/top/final.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/eco.odb $(TOP_BUILD)/eco.spef
 	$(TOP_ENV) $(TOP_RUN) flow/top/final.tcl > $(TOP_BUILD)/final.log
 	@cat $(TOP_BUILD)/reports/final_clocks.rpt
 
