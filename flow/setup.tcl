@@ -105,6 +105,15 @@ proc read_modes {} {
   foreach each $corners {
     define_scene shift_$each -mode shift -liberty [lmap library [get_libs *_${each}_*] {get_name $library}]
   }
+
+  # Give the shift scenes the routed wires before their constraints
+  # The port budgets count from the tree's mean arrival, which must be read on
+  # the wires that sign-off reads.
+  if {[info exists ::routed_spef]} {
+    foreach each $corners {
+      read_spef -corner shift_$each $::routed_spef
+    }
+  }
   read_constraints constraints/$design.shift.sdc shift
   set_mode func
 }

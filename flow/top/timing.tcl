@@ -31,6 +31,15 @@ proc read_modes {} {
   foreach corner $corners {
     define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
   }
+
+  # Give the shift scenes the routed wires before their constraints
+  # The port budgets count from the tree's mean arrival, which must be read on
+  # the wires that sign-off reads.
+  if {[info exists ::routed_spef]} {
+    foreach corner $corners {
+      read_spef -corner shift_$corner $::routed_spef
+    }
+  }
   read_sdc -mode shift [regsub {\.func\.sdc$} $::env(TOP_SDC) .shift.sdc]
   set_mode func
 }

@@ -23,6 +23,7 @@ foreach corner $corners {
   read_spef -corner $corner $::env(CMP_SPEF)
 }
 set ::clock_tree_built 1
+set ::routed_spef $::env(CMP_SPEF)
 source flow/top/timing.tcl
 foreach corner $corners {
   read_spef -corner $corner $::env(CMP_SPEF)
