@@ -4,6 +4,7 @@ set corners {SS FF}
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/hold.tcl
+source tools/hold.tcl
 read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_modes
@@ -21,7 +22,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin $register_hold_margin $hold_cells
+repair_hold $hold_margin $register_hold_margin $hold_cells {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 tee -file $reports/congestion.rpt { global_route -end_incremental -verbose }
