@@ -60,6 +60,7 @@ foreach index {0 1 2 3 4 5 6 7} {
 # The branch runs from the gate's output along the SRAMs, west to east, and
 # is padded below to the arrival of the registers behind the same gate.
 set sram_branches {}
+set sram_nets_from [llength $trunk_nets]
 dict for {net_name pins} $srams {
   set net [$block findNet $net_name]
   set gate NULL
@@ -84,6 +85,39 @@ dict for {net_name pins} $srams {
   lappend sram_branches $region [[cell clock_sram_$region] findITerm A] $pins
   puts "cts: [llength $pins] SRAMs of the $region gate on a branch of their own"
 }
+
+# Repeat the long legs of the SRAM branches
+# The root buffer of the capture SRAMs drove about 220 um of wire to each
+# half of the row (5 kilo-ohms), whose far end read 54 ps on the flow's
+# extraction and 64 ps on sign-off's, which puts each straight run's
+# coupling at its ends. Every leg longer than the reach gets repeaters spaced
+# evenly on the way, so that no stage drives a long resistive wire.
+set sram_reach 60.0
+set repeaters 0
+foreach net [lrange $trunk_nets $sram_nets_from end] {
+  set driver NULL
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  foreach load $loads {
+    lassign [pin_xy $load] load_x load_y
+    set reach [expr {abs($load_x - $driver_x) + abs($load_y - $driver_y)}]
+    set legs [expr {int(ceil($reach / $sram_reach))}]
+    if {$legs < 2} continue
+    set label [regsub -all {[^A-Za-z0-9]+} [[$load getInst] getName] _]
+    set feed $net
+    for {set leg 1} {$leg < $legs} {incr leg} {
+      set x [expr {$driver_x + ($load_x - $driver_x) * $leg / double($legs)}]
+      set y [expr {$driver_y + ($load_y - $driver_y) * $leg / double($legs)}]
+      set feed [clock_buffer clock_repeat_${label}_$leg $trunk_master $x $y $feed]
+      incr repeaters
+    }
+    move_pin $load $feed
+  }
+}
+puts "cts: $repeaters repeaters on the SRAM branches' legs over $sram_reach um"
 detailed_placement
 
 # Route the design globally and time the tree on its routes
