@@ -14,15 +14,15 @@ source [file dirname [info script]]/clocks.tcl
 # Route on M2 to M7 with the reserve that the timing setup keeps
 tee -file $reports/congestion_first.rpt { global_route -verbose }
 
-# Repair setup and hold on the routes' wires, then route the changes
+# Repair setup on the routes' wires, then route the changes
+# Hold is left to the ECO stage, on the routed wires that sign-off reads. The
+# routes' estimate reads the regions' trees 15 to 25 ps later than the routed
+# wires, so a hold repair here padded ends that held once routed
+# (runs/hold_repair.rst).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-source flow/hold.tcl
-source tools/hold.tcl
-repair_hold 15 10 $hold_cells {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 tee -file $reports/congestion.rpt { global_route -end_incremental -congestion_report_file $reports/congestion_edges.rpt -verbose }

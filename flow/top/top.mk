@@ -64,7 +64,7 @@ $(TOP_BUILD)/cts.odb: flow/top/cts.tcl flow/top/trunk.tcl flow/top/scan_order.tc
   constraints/due_top.shift.sdc $(TOP_BUILD)/repair.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/cts.tcl > $(TOP_BUILD)/cts.log
 
-$(TOP_BUILD)/global_route.odb: flow/top/global_route.tcl flow/hold.tcl tools/hold.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/cts.odb
+$(TOP_BUILD)/global_route.odb: flow/top/global_route.tcl flow/top/clocks.tcl flow/top/timing.tcl $(TOP_BUILD)/cts.odb
 	$(TOP_ENV) $(TOP_RUN) flow/top/global_route.tcl > $(TOP_BUILD)/global_route.log
 	@grep '^route:' $(TOP_BUILD)/global_route.log
 
