@@ -16,8 +16,8 @@ tee -file $reports/congestion_first.rpt { global_route -verbose }
 
 # Repair setup on the routes' wires, then route the changes
 # Hold is left to the ECO stage, on the routed wires that sign-off reads. The
-# routes' estimate reads the regions' trees 15 to 25 ps later than the routed
-# wires, so a hold repair here padded ends that held once routed
+# routes' estimate reads the regions' trees 11 to 26 ps later at FF than the
+# routed wires, so a hold repair here padded ends that held once routed
 # (runs/hold_repair.rst).
 estimate_parasitics -global_routing
 global_route -start_incremental
