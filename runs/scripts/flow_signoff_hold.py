@@ -39,6 +39,8 @@ def end_class(end, port):
 
 def read_flow(path):
     ends = {}
+    if not os.path.exists(path):
+        fail(f"no reading {path}")
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
