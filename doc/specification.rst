@@ -975,6 +975,57 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives
 5 fF, as at the block. The minimum delays are 0. These budgets stand in the
 lane's sign-off configuration.
 
+Hold margins
+~~~~~~~~~~~~
+
+Hold is repaired at each stage only at the ends that miss the stage's
+margin, with the kit's delay cells. The margins cover what the stage's
+wires can still change before sign-off reads them. The flow's routed timing
+reads the wires as sign-off extracts them (record Flow against sign-off
+hold), so that the routed figures come within 1 ps of sign-off's at SRAM
+pins, lane pins and ports, and within 3.5 ps at registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Wires timed
+     - Ports
+     - Other ends
+     - Reason
+   * - lane, global route
+     - routes' estimate
+     - 20 ps
+     - 10 ps
+     - the lane's only hold repair. Its routed hold came out 3.4 ps under
+       the register margin, and the top reads the lane's ports from its
+       timing views.
+   * - top, clock tree
+     - routes' estimate of the built tree
+     - 15 ps
+     - 10 ps
+     - the estimate reads the regions' trees 11 to 26 ps later at FF than the
+       routed wires, so most ends that miss here also miss once routed.
+       Ports at 10 ps left one global-route edge over its tracks beside the
+       SRAM row in both trials.
+   * - top, global route
+     - routes
+     - none
+     - none
+     - ends that miss on the routes but hold on the routed wires took most
+       of the 909 cells that a repair here put in.
+   * - top, ECO
+     - routed wires, extracted as sign-off extracts them
+     - 10 ps
+     - 10 ps
+     - covers the 3.5 ps by which the flow's timer read registers better
+       than sign-off, and the 4 to 6 ps by which a lane's own hold reads
+       worse in flat timing across both levels.
+
+No class of end has a margin of its own. The SRAM pins, whose clock
+branch the flow's own extraction had read 12 ps early, need none now that
+the routed timing reads sign-off's extraction.
+
 Throughput
 ----------
 
