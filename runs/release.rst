@@ -7,7 +7,7 @@ record Hold cells and the top's trunk of record Top clock trunk against the
 clock tree budget. Two whole sign-off runs judged it, both made by ``make
 signoff`` with the installed sign-off command (version 1.6d). The first, at
 ``c24695c``, recorded the figures in ``runs/signoff.csv``. The second, at
-the release commit ``fde0a71`` (tag ``v1.0``), which changed only documents
+the release commit ``fde0a71``, which changed only documents
 since ``c24695c``, applied the command's release bars and compared its
 figures with that record. Both gave ``SIGNOFF PASS`` at both levels, and
 every project check passed in both.
