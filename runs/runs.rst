@@ -285,6 +285,48 @@ only. The record of each run is named in the last column.
      - 0
      - 3,648 hold cells of 34,757 placed instances, 5,890.4 um2
      - ``top_hold_study.rst``
+   * - top, the study's layout built again at ``69118aa``, sign-off slack
+       check alone, the flow's timer on both SPEFs
+     - bf1b35a
+     - +21.2
+     - 0
+     - -0.8 (flow: +10.1 on its own SPEF, -0.8 on sign-off's)
+     - 0
+     -
+     - 3,648 hold cells of 34,757 placed instances
+     - ``flow_signoff_hold.rst``
+   * - top, routed from the release's repair stage, missed-only repair,
+       sign-off's extraction, global route hold repair kept (commit
+       ``23163b4``)
+     - bf1b35a
+     - 0 or better (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0
+     - 4,212 hold cells of 35,262 placed instances (11.9%)
+     - ``hold_repair.rst``
+   * - top, as above with SRAM leg repeaters and no hold repair at the
+       global route (commit ``6996b3d``), sign-off slack and electrical
+       checks alone
+     - bf1b35a
+     - +14.8
+     - 0
+     - +9.7 (flow +10.1)
+     - 0
+     - 0
+     - 3,364 hold cells of 34,380 placed instances (9.8%), 5,845.8 um2
+     - ``hold_repair.rst``
+   * - lane, missed-only hold repair, sign-off's extraction (commit
+       ``23163b4``), sign-off slack and electrical checks alone
+     - bf1b35a
+     - +13.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 981 hold cells of 29,392 placed instances (3.3%), 61.3%
+     - ``hold_repair.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
