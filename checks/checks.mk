@@ -159,19 +159,19 @@ check-case-ir:
 # instance of the kit's delay cells. The repair also swaps delay cells in for
 # buffers that were there before it, mostly the input port buffers, and those
 # keep their names.
-LANE_NETLIST ?= build/lane/final/due_lane.v
-TOP_NETLIST ?= build/top/final/due_top.v
+HOLD_LANE_NETLIST ?= build/lane/final/due_lane.v
+HOLD_TOP_NETLIST ?= build/top/final/due_top.v
 HOLD_CASE_DIR := $(LAYOUT_CASE_DIR)/hold_cells
 CHECK_TARGETS += count-hold-cells count-hold-cells-case
 
 .PHONY: count-hold-cells count-hold-cells-case
 
 count-hold-cells:
-	python3 runs/scripts/hold_cells.py lane=$(LANE_NETLIST) top=$(TOP_NETLIST)
+	python3 runs/scripts/hold_cells.py lane=$(HOLD_LANE_NETLIST) top=$(HOLD_TOP_NETLIST)
 
 # Count a lane netlist with an unnamed instance and one cut in half
 count-hold-cells-case:
-	bash tests/cases/hold_cells_broken_netlist.sh $(LANE_NETLIST) $(HOLD_CASE_DIR)
+	bash tests/cases/hold_cells_broken_netlist.sh $(HOLD_LANE_NETLIST) $(HOLD_CASE_DIR)
 	@for fault in unparsed truncated; do \
 	  if python3 runs/scripts/hold_cells.py lane=$(HOLD_CASE_DIR)/$$fault.v > $(HOLD_CASE_DIR)/$$fault.log 2>&1; then \
 	    cat $(HOLD_CASE_DIR)/$$fault.log; echo "count-hold-cells-case: the count passed the $$fault netlist" >&2; exit 1; fi; \
