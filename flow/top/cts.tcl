@@ -187,7 +187,13 @@ foreach gate [list $capture_gate $bank_gate] {
   pad_branch [regsub {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] {\1}]_gate [list $clock_pin] [list $clock_pin] core_clk $tap_target
 }
 
-pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk $register_target
+# The top region's tree reads 18 to 38 ps later on the global route than on
+# the extracted routed wires, so its registers are aimed 10 ps later here,
+# one delay buffer more at its tap. Aimed at the target itself, its earliest
+# register came to 425 ps at SS on the routed wires, under the budget's
+# window; aimed 20 ps later, the tap took two buffers more.
+set top_route_offset 10.0
+pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk [expr {$register_target + $top_route_offset}]
 # The bank regions are padded below their gates, so that their SRAM branches
 # keep their own time. Their wide trees read about 30 ps later on the global
 # route than on the extracted routed wires that sign-off times, so their
