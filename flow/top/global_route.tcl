@@ -49,6 +49,17 @@ if {$total > 0} {
   set total [overflow $reports/congestion.rpt]
 }
 
+# Route every net once more with M4's reserve given up
+# Over the descriptor SRAMs' pin edges, where the lanes' descriptor writes
+# take many hold cells, one M4 edge stayed one to three tracks over the
+# kept-back capacity in four of seven top trials, with the tracks free. The
+# router's check after detailed routing judges the result.
+if {$total > 0} {
+  set_global_routing_layer_adjustment M4 0.0
+  tee -file $reports/congestion.rpt { global_route -congestion_report_file $reports/congestion_edges.rpt -verbose }
+  set total [overflow $reports/congestion.rpt]
+}
+
 # Report the trees and the timing on the routes' wires
 estimate_parasitics -global_routing
 report_regions $reports/global_route_clocks.rpt [clock_pins] {SS FF} [lane_tables {SS FF}]
