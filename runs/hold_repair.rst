@@ -94,6 +94,44 @@ the top at +14.8 ps setup and +9.7 ps hold, the lane at +13.6 and +6.7 ps.
 sign-off run's drop report, and ``make check-flat-timing-top`` passed at
 +6.6 ps hold. The flow read hold at +10.1 ps, against sign-off's +9.7 ps.
 
+First recording run
+-------------------
+
+A whole ``make signoff THREADS=8 SIGNOFF_JOBS=13`` at commit ``b953cc8``
+(the flow of the last trial) from an empty build folder, 12:03 to 14:15 UTC,
+built both levels from synthesis and gave ``SIGNOFF PASS`` at both::
+
+    SIGNOFF PASS due_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS due_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top came to 3,075 hold cells of 34,003 placed instances (9.0%), the lane
+to 981 of 29,392 (3.3%), with setup +5.6 ps and hold +9.6 ps at the top and
++13.6 and +6.7 ps at the lane. Two project checks failed. The clock check
+found the top region's earliest register 5 ps early::
+
+    check:   MISS  region root                SS    971 sinks  425.0 to  461.1 ps, budget 450 to 500 ps within 20 ps
+
+and the hold-cell count read the top's synthesis netlist, because the top's
+flow names that ``TOP_NETLIST`` too. Its figures were not kept in
+``runs/signoff.csv``.
+
+The top region had been padded to 477.3 ps at SS on the global route's
+estimate (target 484 ps) and came to 441.8 ps routed, 35 ps earlier; in the
+trial above it had come 18 ps earlier. Its tap is padded in steps of about
+18 ps, so the region is now aimed 10 ps later, which gives it one buffer
+more (495.2 ps on the estimate). Builds from the recording run's repair
+stage at eight threads with the region aimed 20 ps later (six buffers), 10
+ps later (five buffers), 10 ps later with M4's whole capacity given back in
+boxes at the descriptor SRAMs' pin edges, and 10 ps later with 8% of M4 kept
+back instead of 10% on every pass each left one M4 edge one to three tracks
+over the kept-back capacity after the second full global route, over the
+descriptor SRAM of lane 5 near its pin edge, with free tracks left. The
+global route stage now routes every net once more with M4's reserve given
+up when an edge is still over. From the same repair stage that pass ended
+with no overflow, the router left no violation, and the top came to 3,093
+hold cells of 34,102 (9.1%), hold +10.0 ps in the flow, the top region
+440.3 to 476.0 ps at SS and ``make check-clocks`` passing.
+
 The lane
 --------
 
