@@ -73,11 +73,11 @@ Outline and placement
      - log of ``make top-floorplan``, layout of commit ``eb2908b``
    * - Placed logic instances, top and eight lanes (fill, decap and taps
        aside)
-     - 283,014, of which 42,894 in the top and 30,015 in each lane
-     - record Hold cells
+     - 269,238, of which 34,102 in the top and 29,392 in each lane
+     - recording run of release 1.1 at commit ``0b8d103``
    * - Hold cells among them
-     - 11,818 in the top and 1,604 in each lane
-     - record Hold cells
+     - 3,093 in the top and 981 in each lane
+     - ``make count-hold-cells`` in that run
 
 The LEF marks M1 to M9 and the threshold-voltage implant layers as obstructed
 over the whole outline, so route no chip signal over the block. Place the

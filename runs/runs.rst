@@ -327,6 +327,35 @@ only. The record of each run is named in the last column.
      - 0
      - 981 hold cells of 29,392 placed instances (3.3%), 61.3%
      - ``hold_repair.rst``
+   * - both levels, first recording run at ``b953cc8``, SIGNOFF PASS at
+       both, clock check missed the top region by 5 ps
+     - bf1b35a
+     - lane +13.6, top +5.6
+     - 0
+     - lane +6.7, top +9.6
+     - 0
+     - 0
+     - top 3,075 hold cells of 34,003 placed instances (9.0%)
+     - ``hold_repair.rst``
+   * - lane, release 1.1 recording run at ``0b8d103``, SIGNOFF PASS
+     - bf1b35a
+     - +13.6
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 5,476.0 um2, 61.3%, 981 hold cells of 29,392 (3.3%)
+     - ``release_1_1.rst``
+   * - top, release 1.1 recording run at ``0b8d103``, SIGNOFF PASS, every
+       project check passing
+     - bf1b35a
+     - +16.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 5,828.6 um2 of the top's own cells, 3,093 hold cells of 34,102 (9.1%)
+     - ``release_1_1.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
