@@ -983,7 +983,12 @@ margin, with the kit's delay cells. The margins cover what the stage's
 wires can still change before sign-off reads them. The flow's routed timing
 reads the wires as sign-off extracts them (record Flow against sign-off
 hold), so that the routed figures come within 1 ps of sign-off's at SRAM
-pins, lane pins and ports, and within 3.5 ps at registers.
+pins, lane pins and ports, and within 3.5 ps at registers. Those 3.5 ps come
+from the flow's sessions, which load SS and FF together: seven of the kit's
+RVT cells (the XOR2 and XNOR2 sizes and ``HAxp5``) have more arcs at FF than
+at SS, and such a session reads their FF arcs from other tables. With FF
+alone the flow reads registers within 1 ps of sign-off too (record Flow
+against sign-off hold, section Release 1.1's layout).
 
 .. list-table::
    :header-rows: 1

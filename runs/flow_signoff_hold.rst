@@ -184,3 +184,85 @@ Fix
 
 The SRAM pins therefore need no margin of their own: the ECO stage pads
 every end that misses 10 ps on the wires that sign-off reads.
+
+Release 1.1's layout
+--------------------
+
+The same comparison was made on the layout of release 1.1's recording run
+(``make signoff`` at commit ``0b8d103``, whose final SPEF is sign-off's
+own), at both levels and at FF, the corner that binds hold. Each level was
+timed twice in the flow's timer: with both corners loaded in one session,
+as every stage of the flow loads them, and with FF alone, as sign-off loads
+it (``CMP_CORNERS=FF`` for the top, ``runs/scripts/lane_flow_hold.tcl`` for
+the lane)::
+
+    THREADS=2 [CMP_CORNERS=FF] CMP_DB=.../top/final/due_top.odb \
+      CMP_SPEF=.../top/final/due_top_FF.spef CMP_OUT=OUT CMP_PINS=PINS \
+      $PNR runs/scripts/flow_signoff_hold.tcl
+    python3 runs/scripts/flow_signoff_hold.py --scenes FF,shift_FF \
+      OUT/ends.tsv .../signoff/due_top/timing
+
+The worst difference by class, the flow's slack less sign-off's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, class (ends)
+     - func, SS and FF loaded
+     - func, FF alone
+     - shift, SS and FF loaded
+     - shift, FF alone
+   * - top, SRAM pins (1,472)
+     - +0.85
+     - +0.85
+     - +0.85
+     - +0.85
+   * - top, lane pins (1,752)
+     - +0.35
+     - +0.86
+     - +0.62
+     - +0.70
+   * - top, registers (17,055)
+     - +3.49
+     - +0.96
+     - +3.49
+     - +0.58
+   * - top, ports (647)
+     - +0.09
+     - +0.09
+     - -17.43
+     - -17.19
+   * - lane, registers (18,712 and 18,721)
+     - +1.12
+     - +0.17
+     - +2.82
+     - +1.32
+   * - lane, ports (308)
+     - -0.21
+     - +0.01
+     - -6.93
+     - -5.26
+
+The worst hold of each level reads the same in every session: top +10.04 ps
+in the flow against +9.63 ps in sign-off, lane +6.64 against +6.72 ps.
+
+The 3.5 ps at the top's registers, traced at
+``u_schedule_reader.lead_advance[4]$_DFFE_PP_/D``
+(``runs/scripts/corner_mix_probe.tcl``), come from the session, not the
+wires. With FF alone the flow's timer reads the path from
+``u_registers.sched_lead[3]`` at +33.33 ps, sign-off +33.35 ps; with both
+corners loaded it reads +36.84 ps. On the path's ``XNOR2x2_ASAP7_75t_R``
+the arc from B rising to Y falling takes 20.91 ps with FF alone and 26.69 ps
+with both corners. A session with several corners builds its timing graph
+from the first corner's cells, and in the kit seven RVT cells have more arcs
+at FF than at SS (``runs/scripts/liberty_arc_sets.py``): ``XOR2``,
+``XNOR2`` (``xp5``, ``x1``, ``x2``) and ``HAxp5`` carry at FF, besides the
+conditional arcs that SS has, one unconditional non-unate arc from each
+input. The FF corner's arcs of these cells are then read from other tables.
+The top's final netlist holds 116 of them, the lane's 825. 19 of the top's
+20,926 ends read more than 1 ps better in the flow with both corners, the
+worst of them with 21.0 ps of slack, so the ECO stage's 10 ps margin covers
+the difference. It was not removed: barring the seven cells, or timing FF in
+a session of its own at the repair stages, would change the layout, which
+this release does not. The remaining +1.32 ps at the lane's registers in
+shift with FF alone (``u_issue.time_registered[22]``) was not traced.

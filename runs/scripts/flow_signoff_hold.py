@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold slack of every end of a routed top: one reading against another.
 
-    flow_signoff_hold.py ENDS.tsv SIGNOFF_TIMING_DIR [ENDS2.tsv ...]
+    flow_signoff_hold.py [--scenes FF,shift_FF] ENDS.tsv SIGNOFF_TIMING_DIR [ENDS2.tsv ...]
 
 ENDS.tsv is written by runs/scripts/flow_signoff_hold.tcl (scene, end, start,
 slack in ps). SIGNOFF_TIMING_DIR is the timing folder of a sign-off run at the
@@ -12,13 +12,15 @@ prints the number of ends found in both, the worst and the mean difference
 (the flow's slack less sign-off's, so that a positive figure is a flow that
 reads hold better than sign-off), and the end where it is largest. It fails
 on an end of one reading that the other lacks, on a line it cannot parse, or
-on a scene with no ends.
+on a scene with no ends. --scenes limits the comparison to the scenes named
+(all four by default), for a reading made with one corner loaded.
 """
 import os
 import sys
 
-SCENES = {"FF": ("func", "FF"), "SS": ("func", "SS"),
-          "shift_FF": ("shift", "FF"), "shift_SS": ("shift", "SS")}
+ALL_SCENES = {"FF": ("func", "FF"), "SS": ("func", "SS"),
+              "shift_FF": ("shift", "FF"), "shift_SS": ("shift", "SS")}
+SCENES = dict(ALL_SCENES)
 
 
 def fail(text):
@@ -44,9 +46,11 @@ def read_flow(path):
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 4 or fields[0] not in SCENES:
+            if len(fields) != 4 or fields[0] not in ALL_SCENES:
                 fail(f"{path}:{number}: cannot parse {line.strip()!r}")
             scene, end, _start, slack = fields
+            if scene not in SCENES:
+                continue
             try:
                 ends[(scene, end)] = float(slack)
             except ValueError:
@@ -111,10 +115,22 @@ def compare(name, flow, signoff, ports):
 
 
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: flow_signoff_hold.py ENDS.tsv SIGNOFF_TIMING_DIR [ENDS2.tsv ...]")
-    signoff, ports = read_signoff(sys.argv[2])
-    for path in [sys.argv[1]] + sys.argv[3:]:
+    args = sys.argv[1:]
+    if args[:1] == ["--scenes"]:
+        if len(args) < 2:
+            fail("--scenes needs a list of scenes")
+        chosen = args[1].split(",")
+        unknown = [scene for scene in chosen if scene not in SCENES]
+        if unknown:
+            fail(f"unknown scenes {unknown}")
+        for scene in list(SCENES):
+            if scene not in chosen:
+                del SCENES[scene]
+        args = args[2:]
+    if len(args) < 2:
+        fail("usage: flow_signoff_hold.py [--scenes FF,shift_FF] ENDS.tsv SIGNOFF_TIMING_DIR [ENDS2.tsv ...]")
+    signoff, ports = read_signoff(args[1])
+    for path in [args[0]] + args[2:]:
         compare(path, read_flow(path), signoff, ports)
 
 

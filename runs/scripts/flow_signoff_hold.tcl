@@ -7,14 +7,20 @@
 # ps). The paths to the pins named in CMP_PINS are written in full, with the
 # clock paths expanded, to CMP_OUT/paths_SCENE.rpt.
 #
-#   THREADS=2 CMP_DB=... CMP_SPEF=... CMP_OUT=... CMP_PINS="..." $PNR runs/scripts/flow_signoff_hold.tcl
+#   THREADS=2 [CMP_CORNERS=FF] CMP_DB=... CMP_SPEF=... CMP_OUT=... CMP_PINS="..." \
+#     $PNR runs/scripts/flow_signoff_hold.tcl
 #
 # with PLATFORM_DIR, TOP_SDC, LANE_LIB and LANE_LEF set as flow/top/top.mk
 # sets them. The figures are compared with sign-off's by
 # runs/scripts/flow_signoff_hold.py.
 
 set_thread_count $::env(THREADS)
-set corners {SS FF}
+# The corners loaded in one session: both, as the flow's stages load them, or
+# one alone (CMP_CORNERS=FF), as sign-off loads them
+set corners [expr {[info exists ::env(CMP_CORNERS)] ? $::env(CMP_CORNERS) : {SS FF}}]
+if {[llength $corners] == 1} {
+  define_corners {*}$corners
+}
 source flow/top/liberty.tcl
 read_db $::env(CMP_DB)
 set out $::env(CMP_OUT)
@@ -32,7 +38,7 @@ foreach corner $corners {
 
 set file [open $out/ends.tsv w]
 set total 0
-foreach scene {FF SS shift_FF shift_SS} {
+foreach scene [concat $corners [lmap corner $corners {string cat shift_ $corner}]] {
   set paths [find_timing_paths -path_delay min -scenes $scene -group_path_count 10000000 -endpoint_path_count 1]
   foreach path $paths {
     set end [get_full_name [get_property $path endpoint]]
@@ -47,7 +53,7 @@ if {$total == 0} {
   error "compare: no hold end found"
 }
 
-foreach scene {FF shift_FF} {
+foreach scene [expr {"FF" in $corners ? {FF shift_FF} : {}}] {
   set report $out/paths_$scene.rpt
   close [open $report w]
   foreach pin [split $::env(CMP_PINS)] {
