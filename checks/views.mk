@@ -77,17 +77,22 @@ views-host:
 	  sta -threads $(VIEWS_THREADS) -no_splash -exit checks/views_host.tcl)
 
 # Bad views on which the check must fail
-# The lane's folder is copied with its TT SPEF cut short and one pin taken out
-# of its LEF, and the check runs on the lane alone. The host step then reads
+# The lane's folder is copied with its TT SPEF cut short, the parasitics of
+# one read input port's net taken out of its SS SPEF and one pin taken out of
+# its LEF, and the check runs on the lane alone. The host step then reads
 # the top's netlist with one host register moved onto core_clk and its SDC
 # with one host input launched and one host output captured on core_clk.
 VIEWS_CASE := build/checks/views_case
 VIEWS_CASE_REGISTER := u_host.state[0]$$_DFFE_PP_
+VIEWS_CASE_PORT := sched_data[0]
 check-views-case:
 	rm -rf $(VIEWS_CASE)
 	@mkdir -p $(VIEWS_CASE)/views
 	cp -r $(VIEWS)/due_lane $(VIEWS)/manifest.tsv $(VIEWS_CASE)/views/
 	head -c 20000000 $(VIEWS)/due_lane/due_lane_TT.spef > $(VIEWS_CASE)/views/due_lane/due_lane_TT.spef
+	awk '/^\*NAME_MAP/ {map = 1} map && $$2 == "$(VIEWS_CASE_PORT)" && net == "" {net = $$1} \
+	  /^\*D_NET / {skip = ($$2 == net)} !skip {print} skip && /^\*END/ {skip = 0}' \
+	  $(VIEWS)/due_lane/due_lane_SS.spef > $(VIEWS_CASE)/views/due_lane/due_lane_SS.spef
 	awk '/^  PIN cfg_valid$$/ {skip = 1} !skip {print} skip && /^  END cfg_valid$$/ {skip = 0}' \
 	  $(VIEWS)/due_lane/due_lane.lef > $(VIEWS_CASE)/views/due_lane/due_lane.lef
 	@if $(VIEWS_MAKE) check-views VIEWS_DIR=$(VIEWS_CASE)/views VIEWS_WORK=$(VIEWS_CASE)/work VIEWS_LEVELS=due_lane \
@@ -95,11 +100,13 @@ check-views-case:
 	  echo "check-views-case: the check passed bad views, see $(VIEWS_CASE)/check.log" >&2; exit 1; fi
 	@grep -E '^(views|manifest): (FAIL|MISS)|^check-views: FAIL' $(VIEWS_CASE)/check.log
 	@for expected in 'FAIL parasitics due_lane TT: the SPEF was not read' 'FAIL timing due_lane SS: pins differ: 0 in the LEF alone' \
-	  'FAIL gds due_lane: pins differ: 0 in the LEF alone .*cfg_valid' 'manifest: FAIL .* due_lane/due_lane.lef, due_lane/due_lane_TT.spef'; do \
+	  'FAIL gds due_lane: pins differ: 0 in the LEF alone .*cfg_valid' \
+	  'FAIL parasitics due_lane SS: 1 nets with loads have no parasitics \(\{sched_data\[0\]\}\)' \
+	  'manifest: FAIL .* due_lane/due_lane.lef, due_lane/due_lane_SS.spef, due_lane/due_lane_TT.spef'; do \
 	  grep -qE "$$expected" $(VIEWS_CASE)/check.log || \
 	    { echo "check-views-case: the check failed without '$$expected'" >&2; exit 1; }; \
 	done
-	@echo "check-views-case: the check failed on the cut SPEF and the missing pin, as it must"
+	@echo "check-views-case: the check failed on the cut SPEF, the port net without parasitics and the missing pin, as it must"
 	@mkdir -p $(VIEWS_CASE)/host/due_top $(VIEWS_CASE)/host/due_lane
 	ln -s $(abspath $(VIEWS)/due_top/due_top_$(VIEWS_HOST_CORNER).spef) $(VIEWS_CASE)/host/due_top/
 	ln -s $(abspath $(VIEWS)/due_lane/due_lane_$(VIEWS_HOST_CORNER).lib) $(VIEWS_CASE)/host/due_lane/

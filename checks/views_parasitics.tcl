@@ -82,15 +82,17 @@ foreach line [split $report \n] {
   if {![regexp {^ (\S+)$} $line -> name]} {
     continue
   }
+  # A port's net bears the port's name, and an input port that nothing reads
+  # may have no net at all, which the extraction then leaves out
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} {
-    set pin [get_ports -quiet $name]
-  }
-  if {![llength $pin]} {
+  if {[llength $pin]} {
+    set net [get_nets -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
     fail "the annotation report names $name, which is not in the netlist"
   }
-  set net [get_nets -of_objects $pin]
-  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
   if {$loads} {
     lappend loaded [get_full_name $net]
   }
