@@ -74,7 +74,8 @@ Outline and placement
    * - Placed logic instances, top and eight lanes (fill, decap and taps
        aside)
      - 269,238, of which 34,102 in the top and 29,392 in each lane
-     - recording run of release 1.1 at commit ``0b8d103``
+     - release run of release 1.1 at commit ``b50199f`` (its recording run
+       at ``0b8d103`` gave the same)
    * - Hold cells among them
      - 3,093 in the top and 981 in each lane
      - ``make count-hold-cells`` in that run
@@ -451,10 +452,11 @@ timer may warn that the file names them as endpoints.
 The two-cycle paths are exact because every timed path from and to the
 host ports inside the block launches and captures on ``cfg_clk``, as ``make
 check-views`` shows on the routed netlist. Read with the file, the views
-meet the block's budgets on every host port group with at least +193.0 ps
-of setup at SS, +381.3 ps at TT and +484.4 ps at FF, and the hold slacks
-do not change (``make check-views`` at commit ``fe043c0`` on the views of
-release 1.0, record Hand-off views).
+of release 1.1 meet the block's budgets on every host port group with at
+least +269.3 ps of setup at SS, +422.7 ps at TT and +505.4 ps at FF
+(``make check-views`` with the checks of commit ``c7ac28e`` on the views
+of release 1.1; release 1.0's gave +193.0, +381.3 and +484.4 ps at commit
+``fe043c0``, record Hand-off views).
 
 The clock uncertainties are 25 ps of setup on ``core_clk``, 50 ps on
 ``cfg_clk``, 75 ps on ``rx_clk`` and ``tx_clk`` and 100 ps on ``scan_clk``,

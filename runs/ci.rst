@@ -120,3 +120,8 @@ little about a quiet machine. The longest chains were the top's mutants and
 coverage (2,679 s) and the unit tests (2,351 s), which now count 2^24
 events on every lane counter in one seed of the registers test. CI was not
 timed on a quiet machine at this commit.
+
+CI on commit ``b50199f``, whose design and flow are release 1.1's (commit
+``0b8d103``; the commits between change documents only), passed every step
+in 1,071 s. That time is the CI service's own
+report of the run; its step times and the machine's load were not kept.

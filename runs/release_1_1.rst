@@ -1,29 +1,62 @@
 Release 1.1
 ===========
 
-Release 1.1 is the layout of commit ``0b8d103``, on the RTL and floorplan of
-release 1.0, with the hold repair of ``runs/hold_repair.rst`` and the routed
-timing of ``runs/flow_signoff_hold.rst``. Its recording run, ``make signoff
-THREADS=8 SIGNOFF_JOBS=13`` at ``0b8d103`` in a checkout whose build folder
-started empty, ran from 14:52 to 17:11 UTC (2 hours 19 minutes) with exit
-status 0. It built both levels from synthesis to GDS and their views,
-judged the lane, then the top, recorded their figures in
-``runs/signoff.csv``, and then ran the project's own checks and their
-bad-input cases::
+Release 1.1 is commit ``b50199f``: the layout of commit ``0b8d103``, on the
+RTL and floorplan of release 1.0, with the hold repair of
+``runs/hold_repair.rst`` and the routed timing of
+``runs/flow_signoff_hold.rst``, and the figures of its recording run in
+``runs/signoff.csv``. The commits from ``0b8d103`` to ``b50199f`` change
+documents, the routed picture and that record only.
+
+Two whole runs were made, each in a checkout whose build folder started
+empty, on eight layout threads (``THREADS=8 SIGNOFF_JOBS=13``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Time (UTC)
+     - Result
+   * - recording run, ``make signoff``
+     - ``0b8d103``
+     - 14:52 to 17:11, 2 h 19 min
+     - exit status 0; figures written to ``runs/signoff.csv``
+   * - release run, ``make signoff RELEASE=1``
+     - ``b50199f``
+     - 17:47 to 20:13, 2 h 26 min
+     - exit status 0; every figure within the record's bounds
+
+Each built both levels from synthesis to GDS and their views, judged the
+lane, then the top, and then ran the project's own checks and their
+bad-input cases. The recording run::
 
     SIGNOFF PASS due_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS due_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run with the release bars (``make signoff RELEASE=1``) has not been made
-yet, so release 1.1 is not yet released.
+The release run, with the release bars, which leave nothing open and
+compare every figure with the record (``record``: 19 of 19 items at each
+level)::
+
+    SIGNOFF PASS due_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS due_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The release run rebuilt the very layout of the recording run. Of the 25
+hand-off views, the DEF, netlist, LEF, Liberty and SDC files of both levels
+have the same checksums; the SPEF files differ in their ``*DATE`` line
+alone; and the two GDS files are equal record for record but for the dates
+of the library and of each cell (``runs/scripts/gds_same_but_dates.py``:
+242 and 312 date records). Its sign-off figures, the project checks' lines
+below and the hold-cell counts are the recording run's, to the digit; only
+the seconds that some checks print for themselves differ.
 
 Before and after
 ----------------
 
 Release 1.0's figures are those of its run with the release bars at
 ``fde0a71``; its hold cells are counted by ``make count-hold-cells`` on
-that run's final netlists. Release 1.1's are those of the recording run
-above. Timing is sign-off's, the worst over both modes.
+that run's final netlists. Release 1.1's are those of its recording run,
+which its release run gave again. Timing is sign-off's, the worst over both modes.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +107,8 @@ above. Timing is sign-off's, the worst over both modes.
 Project checks
 --------------
 
-Every project check passed, and each bad-input case failed as it must:
+In both runs every project check passed, and each bad-input case failed as
+it must:
 
 ::
 
@@ -104,14 +138,40 @@ were caught as in 1.0: lane 27 of 30 and 19 of 20, top 26 of 30 and 18 of
 20. Coverage: lines 100% at both levels, branches 99.8% at the lane and
 99.9% at the top.
 
-Not checked
------------
+Hand-off views
+--------------
 
-- The run with the release bars, which compares a second whole run with
-  this record.
-- The hand-off views were rebuilt by this run, and ``make check-views``
-  was not run on them (``runs/views.rst`` keeps release 1.0's reading).
-- CI was not timed on this commit.
-- ``runs/top_routed.png`` was drawn from this run's final DEF afterwards.
+``make check-views`` read the views that the release run built, on three
+threads in 5 minutes 10 seconds (``runs/views.rst``)::
+
+    check-views: PASS, every view in build/views was read
+
+Its first reading failed in the six parasitics steps: OpenROAD's
+extraction, which release 1.1 hands off, writes no net for an input port
+that nothing reads (three ``sched_data`` bits of the lane, eight host
+address and strobe bits of the top), and the step, which looked up each
+unannotated name's net, stopped on a port. The step now takes a port's net
+by its name and still fails where such a net has loads; its bad-input case
+drops one read port's net from the lane's SS SPEF and fails on it.
+
+CI
+--
+
+CI on commit ``b50199f`` passed every step in 1,071 s (``runs/ci.rst``).
+
+Not checked, and found after the runs
+-------------------------------------
+
 - Every figure that touches an SRAM rests on the fakeram views, which have
   typical timing only, and is an estimate.
+- Thirteen of the top's clock leaf buffers (``BUFx4f``) drive nothing,
+  from the tree stage on (``build/top/cts.v``); release 1.0's top has none.
+  The re-ordering of the top's chains by arrival
+  (``flow/top/scan_order.tcl``), new in 1.1, runs after the tree is built
+  and moved 13 lockup latches to the clock of their segment's new last flop
+  (its log line: ``13 lockup latches moved to their segment's last flop``),
+  and removes no clock buffer that this leaves without a load. The counts
+  match; which latch each buffer had clocked was not traced, since no
+  database between the tree and the re-ordering is kept. The 13 buffers
+  are counted among the placed instances and switch with the clock.
+- ``runs/top_routed.png`` was drawn from the recording run's final DEF.

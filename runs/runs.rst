@@ -356,6 +356,39 @@ only. The record of each run is named in the last column.
      - 0
      - 5,828.6 um2 of the top's own cells, 3,093 hold cells of 34,102 (9.1%)
      - ``release_1_1.rst``
+   * - both levels, release 1.1 release run at ``b50199f``, ``make signoff
+       RELEASE=1`` from an empty build folder, SIGNOFF PASS at both with the
+       release bars, every project check passing
+     - bf1b35a
+     - lane +13.6, top +16.2
+     - 0
+     - lane +6.7, top +9.6
+     - 0
+     - 0
+     - the recording run's layout and figures, to the digit
+     - ``release_1_1.rst``
+   * - both levels, hand-off views of release 1.1, read by ``make
+       check-views`` with the checks of c7ac28e
+     - bf1b35a
+     - lane +48.2 at its ports; top +180.1 on its abstract, the host
+       ports +269.3 to +482.2 (estimate)
+     - not run
+     - lane +29.1; top +72.0 (estimate)
+     -
+     - not run
+     - 25 files, 671,313,379 bytes
+     - ``views.rst``
+   * - top, release 1.1's layout timed in the flow's timer with SS and FF
+       loaded and with FF alone, against sign-off's ends
+     - bf1b35a
+     -
+     -
+     - registers +3.49 better than sign-off with both corners, +0.96 with
+       FF alone
+     -
+     -
+     -
+     - ``flow_signoff_hold.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;

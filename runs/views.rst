@@ -4,7 +4,81 @@ Hand-off views
 ``make views`` gathers the views of each level in ``build/views``, one
 folder per level, and writes ``build/views/manifest.tsv``. ``make
 check-views`` then reads each view once, as the engineer who receives it
-would. The figures below come from both targets run at commit ``fe043c0``,
+would. This record holds two readings: that of release 1.1's views, first
+below, and that of release 1.0's views, from which the rest of the record
+comes.
+
+Release 1.1's views
+-------------------
+
+``make signoff RELEASE=1`` at commit ``b50199f``, release 1.1, built the
+views in a build folder that started empty (``runs/release_1_1.rst``).
+``make check-views`` then read them there, on three threads, in 5 minutes
+10 seconds, with nothing else running::
+
+    check-views: PASS, every view in build/views was read
+
+It was run with the checks of commit ``c7ac28e``, which changed the parasitics step as
+below and touches no view. The manifest's first line names commit
+``b50199f`` with one file not committed: the views were written while a
+probe script under ``runs/scripts``, which no build step reads, was being
+written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Found in release 1.1's views
+   * - Manifest
+     - 25 files, 671,313,379 bytes (lane 12 files, 228,711,501; top 13,
+       442,601,878), every size and checksum as listed
+   * - Sources
+     - the 12 files that sign-off and the top's layout read are the views
+   * - GDS, lane
+     - 241 cells; 540 labels naming the LEF's 540 pins; 48.600 by 191.160 um
+   * - GDS, top
+     - 313 cells; 1,362 labels naming the LEF's 1,362 pins; 454.464 by
+       282.960 um; ``due_lane`` placed 8 times and equal to the lane's GDS
+       shape for shape; the two SRAM cells empty
+   * - Timing, lane, SS/TT/FF
+     - 538 pins in both views; 3 clocks; 89 port checks; worst setup
+       +48.2/+76.5/+88.5 ps, worst hold +71.6/+44.3/+29.1 ps
+   * - Timing, top, SS/TT/FF
+     - 1,360 pins in both views; 225 port checks; worst setup
+       +180.1/+200.6/+212.6 ps, worst hold +146.7/+102.6/+72.0 ps; the 16
+       timed host port groups +269.3 to +482.2 ps of setup at SS, +422.7
+       to +560.5 ps at TT and +505.4 to +604.9 ps at FF
+   * - Parasitics, lane, SS/TT/FF
+     - 29,812 nets in the netlist, 29,779 in the SPEF, every SPEF name
+       found; the 33 driven nets without parasitics have no load: 30
+       unloaded full-adder ``CON`` outputs and the unread input ports
+       ``sched_data[63:61]``
+   * - Parasitics, top, SS/TT/FF
+     - 38,596 nets, 38,574 in the SPEF, every SPEF name found; the 26
+       without parasitics have no load: 5 full-adder ``CON`` outputs, 13
+       clock leaf buffers that drive nothing (``runs/release_1_1.rst``) and
+       the 8 unread host input bits ``s_axil_wstrb[3:0]``,
+       ``s_axil_awaddr[1:0]`` and ``s_axil_araddr[1:0]``
+   * - Host clocks, top, SS
+     - every timed path from and to the 16 timed host port groups launches
+       and captures on ``cfg_clk``; worst setup +174.2 ps, worst hold
+       +97.2 ps
+
+The first reading of these views failed in the six parasitics steps. The
+views of release 1.1 carry OpenROAD's extraction, which writes no net for
+an input port that nothing reads, and the step, which looked up the net of
+each name in the annotation report, stopped on those ports (``unsupported
+object type Port``; first reading at commit ``699fa9c``). The step now takes a port's net by the port's name,
+and fails as before where such a net has a load. Its bad-input case
+(``make check-views-case``) now also drops the net of the read port
+``sched_data[0]`` from the lane's SS SPEF, and the step failed on it::
+
+    views: FAIL parasitics due_lane SS: 1 nets with loads have no parasitics ({sched_data[0]}), 0 partly
+
+Release 1.0's views
+-------------------
+
+The figures below come from both targets run at commit ``fe043c0``,
 on the layout of release 1.0 (layout of commit ``c24695c``, lane 48.60 x
 191.16 um, die 454.464 x 282.960 um, RTL of commit ``bf1b35a``). The
 layout databases were copied from the release run's build and were not
