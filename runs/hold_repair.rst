@@ -238,7 +238,14 @@ Not done
 - The storage-to-parser paths of each lane hold in ``shift`` across the
   gap between the ``rx_clk`` and ``core_clk`` trees, with ``scan_en`` at 1,
   where the flops take their scan input. They carry about 345 hold cells a
-  lane in release 1.0. An exception on them would need a proof that the
-  flops ignore their data input in shift, and was not tried.
+  lane in release 1.0. They are not spare: a capture pulse of scan test
+  (``scan_mode`` at 1, ``scan_en`` at 0) comes from ``scan_clk`` through
+  the same test multiplexers onto both trees, and the flops then take these
+  data inputs. The block's modes are ``func`` and ``shift`` only, and the
+  shift mode's hold checks at the data pins, under the same clocks, are
+  what times that capture. An exception on them in ``shift`` would leave
+  the capture pulse's hold untimed, so none was made. This follows from the
+  constraints and the clock multiplexers; no capture mode was timed on its
+  own.
 - The lane's own classes were counted on release 1.0 only
   (``lane_hold_classes.tcl``).
