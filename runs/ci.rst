@@ -125,3 +125,9 @@ CI on commit ``b50199f``, whose design and flow are release 1.1's (commit
 ``0b8d103``; the commits between change documents only), passed every step
 in 1,071 s. That time is the CI service's own
 report of the run; its step times and the machine's load were not kept.
+
+A clean clone of commit ``e79b59e``, run with an empty HOME and nothing
+else running on the machine, passed every step in 972 s. The longest chain
+was the top's mutants and coverage (970 s), then the unit tests and the
+lane's chains (the unit tests 321 s, the benches of both levels 390 s,
+the lane's coverage 379 s).
