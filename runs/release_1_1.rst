@@ -166,12 +166,16 @@ Not checked, and found after the runs
   typical timing only, and is an estimate.
 - Thirteen of the top's clock leaf buffers (``BUFx4f``) drive nothing,
   from the tree stage on (``build/top/cts.v``); release 1.0's top has none.
-  The re-ordering of the top's chains by arrival
-  (``flow/top/scan_order.tcl``), new in 1.1, runs after the tree is built
-  and moved 13 lockup latches to the clock of their segment's new last flop
-  (its log line: ``13 lockup latches moved to their segment's last flop``),
-  and removes no clock buffer that this leaves without a load. The counts
-  match; which latch each buffer had clocked was not traced, since no
-  database between the tree and the re-ordering is kept. The 13 buffers
-  are counted among the placed instances and switch with the clock.
+  The tree builder gave each of them one scan lockup latch as its only
+  load. The re-ordering of the top's chains by arrival
+  (``flow/top/scan_order.tcl``), new in 1.1, runs after the tree, moves
+  each of those 13 latches to the clock of its segment's new last flop, and
+  removes no clock buffer that this leaves without a load. This was traced
+  after the runs with ``runs/scripts/lockup_trace.tcl`` in a scratch copy
+  of the tree stage, run from the release run's ``repair.odb`` on eight
+  threads, which gave the same ``scan:`` lines as the release run. Before
+  the re-ordering each of the 13 latches sat alone on a leaf net
+  (``scan_lockup_4_9`` on ``clknet_leaf_0__11474_``, for one); after it,
+  on leaf nets of 3 to 25 pins. The 13 buffers are counted among the
+  placed instances and switch with the clock.
 - ``runs/top_routed.png`` was drawn from the recording run's final DEF.
