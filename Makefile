@@ -290,3 +290,6 @@ signoff: views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	[ -n "$(OWN_CHECKS)" ] || { echo "signoff: no own checks are defined" >&2; status=1; }; \
 	exit $$status
+
+# Release 1.2, the functional ECO on the top
+include flow/eco/eco.mk

@@ -546,7 +546,12 @@ Addresses are byte addresses on the AXI4-Lite port. Reads of reserved bits
 return 0. An access to an unmapped address, a write to a read-only register
 and a refused SRAM write complete with SLVERR and change nothing. Counters
 are 32 bits, wrap, and are cleared by ``core_rst_n`` and by
-``CONTROL.COUNTER_CLEAR``.
+``CONTROL.COUNTER_CLEAR``. From release 1.2 the verdict counters and
+last-verdict records of one lane can also be cleared alone, by
+``LANE_COUNTER_CLEAR``. Either clear takes effect within the write's access: a
+verdict committed before the write's address handshake is cleared, one
+committed after the write's response is counted, and one committed in
+between is either counted or cleared.
 
 .. list-table:: Top registers
    :header-rows: 1
@@ -558,7 +563,7 @@ are 32 bits, wrap, and are cleared by ``core_rst_n`` and by
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0x44554501``
+     - ``0x44554502`` from release 1.2, ``0x44554501`` before it
    * - ``0x0004``
      - ``CONTROL``
      - RW
@@ -607,6 +612,12 @@ are 32 bits, wrap, and are cleared by ``core_rst_n`` and by
      - ``SCHED_LEAD``
      - RW
      - [15:0] ticks, reset value 2048
+   * - ``0x0034``
+     - ``LANE_COUNTER_CLEAR``
+     - WO
+     - release 1.2: [7:0] one bit a lane; a write with bit k set clears lane
+       k's ``VERDICTS``\ k,c, ``LAST_ARRIVAL``\ k, ``LAST_COMMIT``\ k and
+       ``LAST_VERDICT``\ k, reads 0
    * - ``0x0040`` + 4b
      - ``CAPTURE``\ b
      - RW
@@ -798,6 +809,44 @@ Shared resources
    * - verdict counter
      - increment and ``COUNTER_CLEAR`` in one cycle
      - the clear wins, and that verdict is not counted
+   * - verdict counters and last-verdict record of lane k (release 1.2)
+     - increment of any class, ``MISMATCH`` included, and a
+       ``LANE_COUNTER_CLEAR`` write with bit k set in one cycle
+     - the clear wins: that verdict is not counted and not recorded, and
+       lane k's counters and records read 0 until its next verdict
+   * - verdict counters of lane k and of the other lanes (release 1.2)
+     - ``LANE_COUNTER_CLEAR`` with bit k set while every lane counts
+     - only the lanes whose bits are set are cleared; every other lane's
+       counters and records keep counting without a gap
+   * - verdict counters (release 1.2)
+     - ``LANE_COUNTER_CLEAR`` and ``CONTROL.COUNTER_CLEAR`` in one write
+       sequence, in either order, with or without idle cycles between the
+       two writes
+     - the host bridge takes one access at a time, so the two clears take
+       effect in the order of the writes; every lane is cleared, and no
+       verdict committed after the later write's response is lost
+   * - verdict counters of lane k (release 1.2)
+     - ``LANE_COUNTER_CLEAR`` and a host read of one of lane k's counters or
+       records
+     - the read is taken after the write's response; a read issued in the
+       first cycle after that response returns 0, or counts only verdicts
+       committed after the clear
+   * - verdict counters of lane k (release 1.2)
+     - ``LANE_COUNTER_CLEAR`` with bit k set while lane k is stopped, its
+       clock gate is closed, or ``rx_rst_n{k}`` or ``tx_rst_n`` is asserted
+     - the clear takes effect as in normal operation, because lane k's
+       counters and records are in the top's verdict unit, clocked from the
+       bank region, whose gate is open for every host access
+   * - verdict counters (release 1.2)
+     - ``LANE_COUNTER_CLEAR`` while ``core_rst_n`` or ``cfg_rst_n`` is
+       asserted
+     - no write is taken while ``cfg_rst_n`` is asserted, and the counters
+       are held at 0 while ``core_rst_n`` is asserted; a write taken as
+       ``core_rst_n`` asserts changes nothing that the reset does not clear
+   * - ``LANE_COUNTER_CLEAR`` (release 1.2)
+     - a write of 0, or a read
+     - a write of 0 changes nothing and completes with OKAY; a read returns
+       0 with OKAY
    * - host bridge
      - read and write presented in one cycle
      - the read is taken first; one access is in progress at a time
