@@ -61,8 +61,13 @@ puts "check: the specification allows $total_limit% per rail, $share(due_lane)% 
 # Find each level's drop on each rail
 # A sign-off report of the level comes first, the newest if there are several.
 # For the top, the flow's own report on the placed top stands in until then.
+# IR_TOP_NAME names the configuration that signs off the top, if not due_top.
 proc signoff_drops {design} {
   global rails
+  set wanted $design
+  if {$design eq "due_top" && [info exists ::env(IR_TOP_NAME)]} {
+    set wanted $::env(IR_TOP_NAME)
+  }
   set patterns build/signoff/*/report.json
   if {[info exists ::env(IR_REPORTS)]} {
     set patterns $::env(IR_REPORTS)
@@ -75,7 +80,7 @@ proc signoff_drops {design} {
     if {[catch {::json::json2dict $text} report]} {
       cannot_run "$file is no JSON report: $report"
     }
-    if {![dict exists $report name] || [dict get $report name] ne $design || ![dict exists $report checks ir]} {
+    if {![dict exists $report name] || [dict get $report name] ne $wanted || ![dict exists $report checks ir]} {
       continue
     }
     set drops {}

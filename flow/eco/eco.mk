@@ -6,7 +6,7 @@
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_PATCHES ?= eco/rtl.patch eco/tb.patch
-ECO_TESTS := lane_clear
+ECO_TESTS :=
 ECO_START := build/top/final/due_top
 ECO_FINAL := $(ECO)/final/due_top
 ECO_THREADS ?= 8
@@ -37,14 +37,28 @@ eco-sources-case:
 	@echo "eco-sources-case: the copy failed on the patch that does not apply exactly, as it must"
 
 # Unit tests and the block testbench on the patched copy
+# Each unit test script runs in the copy, as make test runs it in the
+# project, side by side and each printed when it ends.
+ECO_UNIT_TESTS := $(patsubst tests/unit/%/run.sh,eco-unit-%,$(wildcard tests/unit/*/run.sh))
+.PHONY: $(ECO_UNIT_TESTS)
 eco-test: $(ECO)/design.json
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/Makefile test || { echo "eco-test: FAIL on the patched copy"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) --output-sync=target $(ECO_UNIT_TESTS) || \
+	  { echo "eco-test: FAIL on the patched copy, see the scripts' lines above"; exit 1; }
+	@echo "eco-test: every unit test script passed on the patched copy"
+$(ECO_UNIT_TESTS): eco-unit-%:
+	@echo "eco-test: $(ECO_SRC)/tests/unit/$*/run.sh"
+	@start=$$(date +%s); bash $(ECO_SRC)/tests/unit/$*/run.sh; status=$$?; \
+	  echo "eco-test: $(ECO_SRC)/tests/unit/$*/run.sh ended with status $$status in $$(( $$(date +%s) - start )) s"; exit $$status
 eco-bench: $(ECO)/design.json
 	cd $(ECO_SRC) && sh tb/run_bench.sh $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO)/design.json"))["bench"]["plusargs"]))'))
 
-# Synthesis of the patched RTL
+# Synthesis of the patched RTL, redone when the copy's RTL changes in content
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) $(ECO_SRC)/rtl/lane/due_lane.sv
-$(ECO)/synth/due_top.v: $(ECO_SRC)/design.json constraints/due_top.func.sdc tools/synth.tcl
+$(ECO)/rtl.sha: $(ECO_SRC)/design.json constraints/due_top.func.sdc tools/synth.tcl FORCE
+	@cd $(ECO_SRC) && find rtl -type f | sort | xargs sha256sum > $(CURDIR)/$@.new; \
+	  sha256sum constraints/due_top.func.sdc tools/synth.tcl >> $@.new; \
+	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: patched RTL changed"; fi
+$(ECO)/synth/due_top.v: $(ECO)/rtl.sha
 	RTL_FILES="$(ECO_RTL)" BLACKBOXES=due_lane SDC_FILE=constraints/due_top.func.sdc \
 	  $(SYNTH) due_top $(ECO)/synth > $(ECO)/synth.log 2>&1 || { tail -n 40 $(ECO)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area)' $(ECO)/synth.log
@@ -115,3 +129,40 @@ $(ECO)/abstract/due_top_%.lib: flow/top/abstract.tcl flow/top/liberty.tcl $(ECO_
 	CORNER=$* $(TOP_ENV) RESULTS_DIR=$(ECO) $(TOP_RUN) flow/top/abstract.tcl > $(ECO)/abstract_$*.log
 	@grep '^abstract:' $(ECO)/abstract_$*.log
 eco-views: $(ECO_FINAL).gds $(ECO)/abstract/due_top.lef $(foreach corner,SS TT FF,$(ECO)/abstract/due_top_$(corner).lib)
+
+# The project's own checks on the ECO's top
+# The top's layout, scan, flat timing and hold cell checks read the ECO's
+# final database, netlist and wires in place of release 1.1's, and the
+# four-state check runs in the patched copy. The lane's checks and the bad
+# input cases are those of release 1.1, the top's cases on the ECO's top.
+ECO_CHECK_ENV := DATABASE=$(ECO_FINAL).odb PARASITICS=$(ECO_FINAL)_CORNER.spef CHECK_RESULTS=build/checks/top_eco
+ECO_CHECK_TARGETS := check-layout-lane eco-check-layout-top eco-check-layout-cases eco-count-hold-cells count-hold-cells-case \
+  check-scan-shift-lane eco-check-scan-shift-top eco-check-fourstate check-flat-timing-lane eco-check-flat-timing-top \
+  check-scan-shift-case check-fourstate-case check-flat-timing-case eco-sources-case
+.PHONY: $(filter eco-%,$(ECO_CHECK_TARGETS))
+
+eco-check-layout-top:
+	@$(ECO_CHECK_ENV) IR_TOP_NAME=due_top_eco $(LAYOUT_MAKE) check-layout LEVEL=top
+
+eco-check-layout-cases:
+	@$(LAYOUT_MAKE) check-layout-cases LAYOUT_CASE_TOP=$(ECO_FINAL).odb
+
+eco-count-hold-cells:
+	@$(MAKE) --no-print-directory count-hold-cells HOLD_TOP_NETLIST=$(ECO_FINAL).v
+
+eco-check-scan-shift-top:
+	SCAN_THREADS=$(CHECK_THREADS) SCAN_NETLISTS="$(ECO_FINAL).v build/lane/final/due_lane.v" SCAN_OUT=build/checks/scan/top_eco \
+	  SCAN_TABLE=checks/scan_flops_top_eco.rst bash checks/scan_shift.sh top
+
+eco-check-fourstate: $(ECO)/design.json
+	cd $(ECO_SRC) && FOURSTATE_TESTS="$(FOURSTATE_TESTS)" bash checks/fourstate.sh
+
+eco-check-flat-timing-top:
+	FLAT_RUN="$(FLAT_RUN)" FLAT_CORNERS="$(FLAT_CORNERS)" FLAT_MODES="$(FLAT_MODES)" FLAT_TOP_NETLIST=$(ECO_FINAL).v \
+	  FLAT_TOP_SPEF=$(ECO_FINAL)_CORNER.spef FLAT_OUT=build/checks/flat_timing/top_eco bash checks/flat_timing.sh top
+eco-check-flat-timing-top: private THREADS = $(CHECK_THREADS)
+
+# Picture of the ECO's routed top
+runs/eco_routed.png: $(ECO_FINAL).def flow/top/image.tcl
+	$(TOP_ENV) IMAGE_DEF=$(ECO_FINAL).def IMAGE_PNG=$@ IMAGE_NETS=1 $(TOP_IMAGE) flow/top/image.tcl > $(ECO)/image.log 2>&1 || \
+	  { tail -n 20 $(ECO)/image.log; exit 1; }

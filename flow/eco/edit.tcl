@@ -165,6 +165,8 @@ foreach entry [dict get $cones registers] {
   if {[$block findInst $name] ne "NULL"} {
     error "eco: the added register $name is already in the database"
   }
+  # The database keeps a bit's brackets escaped in an instance's name
+  set name [regsub -all {([][])} $name {\\\1}]
   set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] $name]
   lappend added_cells $name
   lappend new_registers $inst
