@@ -389,6 +389,16 @@ only. The record of each run is named in the last column.
      -
      -
      - ``flow_signoff_hold.rst``
+   * - top, release 1.2 ECO on release 1.1's routed top: edit, repair at
+       SS and at FF, each alone, flow's timing on sign-off's extraction
+     - bf1b35a with ``eco/rtl.patch``
+     - +11.4
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 155 cells added, 50 removed, none moved; 551 nets routed again
+     - ``eco_1_2.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
