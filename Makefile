@@ -271,7 +271,7 @@ lane-handoff: lane-views
 	cp $(LANE_VIEW_FILES) $(VIEWS)/due_lane/
 	@ls -l $(VIEWS)/due_lane
 
-top-handoff: $(HANDOFF_FINAL).gds $(HANDOFF_TOP)/abstract/due_top.lef $(foreach corner,SS TT FF,$(HANDOFF_TOP)/abstract/due_top_$(corner).lib) \
+top-handoff: eco-views $(HANDOFF_FINAL).gds $(HANDOFF_TOP)/abstract/due_top.lef $(foreach corner,SS TT FF,$(HANDOFF_TOP)/abstract/due_top_$(corner).lib) \
   signoff/due_top.sources.toml
 	rm -rf $(VIEWS)/due_top
 	@mkdir -p $(VIEWS)/due_top

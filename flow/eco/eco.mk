@@ -128,7 +128,7 @@ $(ECO)/abstract/due_top.lef: $(ECO)/abstract/due_top_SS.lib
 $(ECO)/abstract/due_top_%.lib: flow/top/abstract.tcl flow/top/liberty.tcl $(ECO_FINAL).odb $(ECO_FINAL)_%.spef
 	CORNER=$* $(TOP_ENV) RESULTS_DIR=$(ECO) $(TOP_RUN) flow/top/abstract.tcl > $(ECO)/abstract_$*.log
 	@grep '^abstract:' $(ECO)/abstract_$*.log
-eco-views: $(ECO_FINAL).gds $(ECO)/abstract/due_top.lef $(foreach corner,SS TT FF,$(ECO)/abstract/due_top_$(corner).lib)
+eco-views: $(ECO)/design.json $(ECO_FINAL).gds $(ECO)/abstract/due_top.lef $(foreach corner,SS TT FF,$(ECO)/abstract/due_top_$(corner).lib)
 
 # The project's own checks on the ECO's top
 # The top's layout, scan, flat timing and hold cell checks read the ECO's
