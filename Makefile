@@ -5,6 +5,7 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/views.mk
 include checks/sim.mk
+include checks/proofs.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR

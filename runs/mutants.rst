@@ -5,8 +5,8 @@ The release run's mutants check (default seed, RTL of commit ``bf1b35a``,
 testbench of commit ``c24695c``) left seven survivors at the lane and six at
 the top. This record gives, for each of them, what it changes at the ports
 and registers, and the test that now catches it or the reason that none
-can. The RTL is unchanged. The testbench gained three checks, the registers
-unit test a longer count, and the project a proof.
+can. The RTL is unchanged. The testbench gained four checks, the registers
+unit test a longer count, and the project four proofs.
 
 Counts
 ------
@@ -145,64 +145,144 @@ Lane survivors
 Top survivors
 -------------
 
-None of the top's survivors changes a port of the block or a register that
-the host can read. The reasons below are arguments from the RTL; the
-mutants check's own proofs of these mutants did not finish in its time, and
-no other proof was run.
+Of the top's six survivors, three are now proved equivalent at the block's
+ports and at the registers that the host can read, one is caught by a new
+check in the ``stop`` run, and two stay listed. Each mutant's change was
+read from the ``mutated.v`` that the release run wrote, where
+``+signoff_mutant`` chooses it. Mutant 96 is not what this record first
+said: its constant is the enable of lane 0's countdown write in the cycles
+in which the MAC's synchronized ``tvalid`` is high, and that write comes
+after the load of 64 in the netlist, so it wins.
+
+Each proof (``make prove-lane-answer``, ``make prove-capture-linger`` and
+``make prove-lane-state-reset``) reads the units that the mutant reaches
+twice, once as designed and once with the mutant's line changed as the
+check changes it, joins them to one copy of the rest of the top, whose
+other inputs are free, and asserts that every signal that leaves those
+units for the rest of the block is the same in both. The solver starts both
+copies from zeros, as the mutants check does, runs ``core_clk`` at every
+step, and holds ``core_rst_n`` and ``cfg_rst_n`` low for at least their
+minimum of 64 cycles; a lane's reset synchronizer may take ``core_rst_n``
+one cycle later than the top's. The two-copy jobs run a signal
+correspondence pass before PDR. Each job has a case target that runs it on
+a deliberately wrong variant, on which it must fail.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no port or register shows it
+     - What it changes at the ports and registers
+     - Outcome
    * - 9 (all)
      - lane 7's answer flag resets to 1
-     - It gives one ``cfg_ack`` after lane 7's core reset ends. Counting
-       ``core_clk`` edges from the release of ``core_rst_n``, the lane
-       leaves reset after edge 5 and raises the flag after edge 6, and the
-       lane port and the lane half pass it to the bridge at edge 9. The
+     - None. It gives one ``cfg_ack`` after lane 7's core reset ends.
+       Counting ``core_clk`` edges from the release of ``core_rst_n``, the
+       lane leaves reset after edge 5 and raises the flag after edge 6, and
+       the lane port and the lane half pass it to the bridge at edge 9. The
        bridge leaves reset after edge 6 with the top's reset copies and
-       needs its three settle cycles before it issues an access, so at edge
-       9 it is at most in its settle state, and it takes answers only while
-       it waits for one.
+       needs its three settle cycles before it issues an access, so it takes
+       no answer before edge 12.
+     - equivalent, proved: ``make prove-lane-answer`` (lane 7's registers,
+       its strip, the east half and the bridge in two copies, with the
+       top's clock root and reset control, host requests and every other
+       answer free) passes in 548 s (955 s in a run on a busier
+       machine); its case ``make prove-lane-answer-case``, in which
+       lane 7 leaves its reset three cycles after the top, fails at step
+       175 after 396 s: the bridge ends a held request on the stray answer
    * - 14 (all)
      - verdict unit 3 loads its word-half select in every cycle
-     - The select is read only for the answer of a host descriptor read.
-       The bridge holds the access address from the request to that
-       answer, so the select loaded in every cycle has the value that the
-       request loaded. After a configuration reset in the middle of such a
-       read, the unit serves the read within a few cycles (one cycle in two
-       is free at the descriptor SRAM), long before the host interface can
-       present a new address.
+     - None found. The select is read only for the answer of a host
+       descriptor read, and the bridge holds the access address from the
+       request to that answer, so the select loaded in every cycle has the
+       value that the request loaded. It could differ only if a
+       configuration reset in the middle of such a read left the read
+       pending until the bridge, out of that reset at least 96 cycles
+       later, waited for another answer. The read waits only in cycles in
+       which lane 3 reads a verdict's descriptor or writes one, and the
+       lane's descriptor port takes at most one write in two cycles.
+     - not caught and not proved: a test would need lane 3 to keep its
+       descriptor SRAM busy in every cycle through a configuration reset,
+       which the argument says it cannot; a proof would need the whole
+       lane at the interface's clock rates with the verdict unit and the
+       bridge, and was not attempted
    * - 19 (all)
      - the top's ``rx_rst_n2`` synchronizer held asserted
-     - Its output only holds lane 2's clock gate and, through it, the bank
-       region's gate open. The clocks of those regions then run while they
-       are idle: power only.
+     - None found. Its output only holds lane 2's clock gate open, as bit 2
+       of ``LANE_CLOCK_ENABLE`` does, and with it the bank region's gate.
+       The clocks of those regions then run while they are idle: power
+       only.
+     - not caught and not proved: nothing at the ports shows a gate, and
+       the bench may not reach inside the design (the sign-off bench check
+       counts such places); a proof would need lane 2 and the whole bank
+       region (the schedule reader, the eight verdict units, both halves
+       and the strips' bank registers) in two copies, and was not attempted
    * - 24 (all)
      - the capture region's linger count steps past 0 and wraps
-     - The capture region's gate stays open 31 cycles of 32 while the
-       region is idle, when the design closes it: power only.
+     - None. The capture region's gate stays open 31 cycles of 32 while the
+       region is idle, when the design closes it. A core reset that finds
+       the design's gate closed clears the mutant's done flags a cycle
+       earlier, while the bridge is in reset.
+     - equivalent, proved: ``make prove-capture-linger`` (the clock root
+       and the capture region in two copies, with one bridge, register
+       file and reset control, the banks' read words free and shared, and
+       assertions that both copies give their banks the same accesses at
+       the same edges; the done flags are compared whenever the bridge
+       issues a register access) passes in 164 s. The job holds every
+       capture word at 0 but for bit 0, which stands for all 64 bits, since
+       a word reaches only the banks' write-data assertions. A run with
+       whole words, otherwise the same, proved those and every other
+       assertion but that of the done flags within 24 minutes, and stopped
+       at its limit of 3,000 s. Its case ``make prove-capture-linger-case``,
+       whose mutant closes the gate as soon as its last request ends,
+       fails at step 23 after 77 s on a capture read's answer
    * - 95 (control)
      - lane 4's state is not reset
-     - The state reaches the design's value during the reset, whose minimum
-       is 64 cycles, except in the first cycle after lane 4 leaves reset,
-       where it is ``ACTIVE`` instead of ``INACTIVE`` when ``CONTROL.ACTIVE``
-       is set. In that cycle the receive FIFO's read side is still in
-       reset, the schedule reader has sent nothing and no host access has
-       reached the lane, so only ``lane_idle`` differs, in one cycle in
-       which the reset holds the lane's gate open.
+     - None. The state reaches the design's value during the reset, whose
+       minimum is 64 cycles, except in the first cycle after lane 4 leaves
+       reset, where it is ``ACTIVE`` instead of ``INACTIVE`` when
+       ``CONTROL.ACTIVE`` is set. In that cycle the receive FIFO's read side
+       is still in reset, the schedule reader has sent nothing and no host
+       access has reached the lane, so only ``lane_idle`` differs, in one
+       cycle in which the reset holds the lane's gate open.
+     - equivalent, proved: ``make prove-lane-state-reset`` (lane 4 whole,
+       with the mutant's state machine beside the lane's own and fed as
+       it, the units' idle flags and the receive FIFO's words free, and the
+       top's strip, bridge, clock root and reset control, ``rx_rst_n4`` and
+       ``tx_rst_n`` free) shows that the issue unit, the parser and the
+       registers, the only readers of the state, and the strip never see a
+       difference, in 79 s; its case
+       ``make prove-lane-state-reset-case``, in which the reset hold no
+       longer holds lane 4's gate open, fails at step 173 after 366 s on
+       the gate request
    * - 96 (control)
-     - the lanes' wake hold is 65 cycles instead of 64
-     - A lane's gate stays open one cycle longer after its MAC's last
-       word: power only.
+     - lane 0's wake hold counts down while its MAC offers words, instead
+       of loading 64
+     - After a one-word frame to a stopped lane 0, the hold is 128 less
+       the cycles in which ``tvalid`` was seen, and it keeps counting down
+       through a second frame. A second one-word frame about 124 cycles
+       behind the first leaves the count near 0, the gate closes before
+       the lane has seen the word, and the frame waits in the receive FIFO
+       until the next access or frame opens the gate.
+     - caught by the ``stop`` run: pairs of one-word frames to stopped
+       lane 0, the second 120 to 128 cycles behind the first in half
+       cycles, after each of which ``STATUS`` must show the lane idle and
+       ``INACTIVE_FRAMES`` count both; on the mutant, ``STATUS`` reads busy
+       at gaps of 124 to 125.5 cycles
 
-Mutants 19, 24 and 96 are of the kind that the check replaces when its
-proof finishes: an enable that saves power and whose extra loads nothing
-uses. The argument for them is that a region whose gate the design closes
-is idle, and an extra clock edge leaves its outputs unchanged. It is borne
-out by every bench run passing with the mutant in, not by a proof.
+The new check was run on the release run's ``mutated.v`` with the
+testbench patch (mutant 96 fails the ``stop`` run with 4 errors, and the
+run passes with no mutant chosen) and on the RTL with the release 1.2
+patch: ``stop`` passes in Verilator (3.1 s, 697 checks, 39 us simulated
+against 33 us before) from the default start, from random starts (seeds 1
+and 2) and from all ones, and in the four-state simulator. The mutants
+check itself was not run again, and the gate-level runs of ``stop`` were
+not repeated.
+
+The proofs cover the units named in each job, with everything else as free
+inputs. They start from zeros, not from any state, take every
+synchronizer but the lane's core reset as ideal, and assume the reset
+minimums of the interface specification.
 
 Bench time and coverage
 -----------------------
@@ -262,7 +342,11 @@ What was not done
 
 - Mutants 16 and 106 stay without a test, and mutant 6 is caught by the
   unit test only, for the reasons above.
-- The arguments for the top's six survivors are not proofs.
+- Mutants 14 and 19 stay listed at the top with arguments, not proofs.
+- The proofs of mutants 9, 24 and 95 start from zeros, cover the units
+  that each job names and take the other inputs as free; mutant 24's job
+  checks bit 0 of the capture words.
+- The mutants check was not run again with the ``stop`` run's new check.
 - The entry life proof covers entry 4, which the mutant touches; the
   other entries were not run.
 - The mutants check was run at the default seed only, and the whole
