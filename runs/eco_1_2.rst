@@ -12,11 +12,14 @@ RTL and testbench changes are the patches ``eco/rtl.patch`` and
 sign-off configuration is ``signoff/due_top_eco.toml``. The lane is not
 changed.
 
-The runs below were made at commits ``cc7e980`` to ``3c79a4c`` in the build
-folder of release 1.1's release run, on eight layout threads. Make rebuilt
-release 1.1's top from synthesis on the fresh checkout's file dates, and
-the start check (``eco/start.sha256``) found its DEF and netlist equal to
-release 1.1's (``3344f382...`` and ``e50a36b6...``). No whole ``make
+The runs below were made at commits ``cc7e980`` to ``7a474a9`` in the build
+folder of release 1.1's release run, on eight layout threads.
+``eco/start.sha256`` holds the checksums of the routed top's DEF and
+netlist as that release run wrote them (``3344f382...`` and
+``e50a36b6...``), and the cone step stops unless its start has them. Make
+then rebuilt release 1.1's top from synthesis, since the fresh checkout's
+files are newer than the build, and the rebuilt DEF and netlist had the
+same checksums, so the ECO starts from release 1.1's layout. No whole ``make
 signoff`` run has been made on the ECO yet, from an empty build folder or
 otherwise, so release 1.2 is not signed off.
 
@@ -118,11 +121,34 @@ The 155 added cells are the 136 of the cones, the new flops and their gate,
 anew, against 265 that the stages routed again, because detailed routing
 also moves neighbouring wires.
 
+Sign-off
+--------
+
+A whole sign-off run of the ECO's configuration, made on the development
+build (``signoff run`` with 10 jobs at commit ``90c37ce``, 23:58 to 01:16
+UTC, the DEF, GDS, netlist and copy then in ``build/eco2``, which is now
+``build/eco``), passed every check but one::
+
+    SIGNOFF FAIL due_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+``record`` fails because ``runs/signoff.csv`` has no row for
+``due_top_eco`` yet; the recording run writes them. Among the checks that
+passed: ``frozen`` and ``goals`` (the table above), ``equiv`` (the ECO's
+netlist against the synthesized patched RTL), ``rtl``, ``bench`` on the
+patched RTL and ``gatesim`` on the ECO's netlist, ``coverage``,
+``mutants``, ``crossings``, ``slack`` in both modes at SS, TT and FF,
+``drc`` on 267 of the die's 1,334 windows, ``lvs``, ``power``, ``ir`` and
+``levels``. ``mutants`` left the draw's six survivors of release 1.1 (9,
+14, 19, 24, 95 and 96), which ``runs/mutants.rst`` answers; the testbench
+patch's check against 96 came after this run.
+
 Before and after
 ----------------
 
-Release 1.1's figures are those of its release run. The ECO's come from the
-development runs named in each row.
+Release 1.1's figures are those of its release run. The ECO's are those of
+the sign-off run above and of the project's checks on the same layout at
+commit ``7a474a9``; ``runs/scripts/eco_compare.py`` prints the timing,
+power and drop rows from the two runs' reports.
 
 .. list-table::
    :header-rows: 1
@@ -130,52 +156,60 @@ development runs named in each row.
    * - Figure
      - Release 1.1
      - ECO
-     - ECO's run
-   * - setup WNS, SS
-     - +16.2 ps
-     - +12.3 ps
-     - sign-off, ``slack``
-   * - hold WNS, SS and FF
-     - +11.7 ps and +9.6 ps
-     - see below
-     - sign-off, ``slack``
+   * - setup WNS, func, SS / TT / FF
+     - +16.2 / +137.7 / +195.6 ps
+     - +12.3 / +137.9 / +195.8 ps
+   * - hold WNS, func, SS / TT / FF
+     - +11.7 / +14.2 / +9.6 ps
+     - +24.8 / +15.7 / +9.6 ps
    * - hold cells, top (``make count-hold-cells``)
      - 3,093 of 34,102 (9.1%)
      - 3,094 of 34,207 (9.0%)
-     - ``make eco-count-hold-cells``
    * - placed instances, both levels
      - 269,238
      - 269,343
-     - the same count
+   * - power, workload at TT (estimate: SRAM power)
+     - 122.8 mW
+     - 122.8 mW
+   * - IR drop, top, VDD and VSS; sum with the lane
+     - 0.870% and 1.114%; 1.19% and 1.52%
+     - 0.870% and 1.114%; 1.194% and 1.522%
    * - flat timing, SS setup and FF hold
      - +15.3 ps and +6.6 ps
      - +11.4 ps and +6.6 ps
-     - ``make eco-check-flat-timing-top``
    * - ``core_clk`` insertion and skew, top
-     - 509.5 ps and 73.0 ps
+     - 498.7 ps and 58.4 ps
      - 514.7 ps and 74.4 ps
-     - ``make eco-check-layout-top``
+   * - register clock-pin slew, top
+     - 43.2 ps
+     - 49.5 ps, at the new flops
    * - gated ``core_clk`` flops
      - 99.3% (70,098 of 70,594)
      - 99.3% (70,106 of 70,602)
-     - ``make eco-check-layout-top``
 
 The worst setup path of both is the same, from ``u_schedule_reader``'s
 ``active_half`` to ``u_bridge.lane_pending[5]``. It lost 3.9 ps because the
 copied cones load the bridge's address and write registers, whose nets the
-ECO may buffer but did not need to.
+ECO may buffer but did not need to. The worst SS hold path of release 1.1,
+from ``u_bridge.access_address[2]``, gained from the same load. The new
+clock gate hangs from a root leaf and adds its delay to the eight new
+flops: the root region's sinks now reach 514.7 ps, within its budget of 450
+to 500 ps and the table's 20 ps, and the block-wide skew 74.4 ps against its
+100 ps. That the new flops are the latest sinks was not traced; their clock
+pins have the worst register clock-pin slew.
 
 Project checks
 --------------
 
-On the ECO's layout every layout check passes: clock budget table and
-region skew, clock slew (49.5 ps at most against 60 ps), utilization
-(61.3%), channels (7.992 um), gating (99.3%) and SLVT (3.0%). Scan shift
-passes through all six top chains with the added flops: 80,900 of 80,900
-flops, top chains 4 and 5 of 4,162 and 4,170 cycles
-(``checks/scan_flops_top_eco.rst``). The four-state check passes all three
-runs on the patched copy. Flat timing with the lanes passes at SS and FF in
-both modes. The IR sum waits for the ECO's sign-off drop report.
+On the ECO's layout every layout check passes (``make eco-check-layout-top``
+at commit ``7a474a9``): the clock budget table and region skew, clock slew,
+utilization (61.3%), channels (7.992 um), gating (99.3%), SLVT (3.0%) and
+the IR sum. Scan shift passes through all six top chains with the added
+flops: 80,900 of 80,900 flops, top chains 4 and 5 of 4,162 and 4,170
+cycles (``checks/scan_flops_top_eco.rst``). The four-state check passes all
+three runs on the patched copy, and flat timing with the lanes passes at SS
+and FF in both modes. The lane's checks and the bad-input cases are release
+1.1's and were not run again here.
 
 What failed on the way
 ----------------------
