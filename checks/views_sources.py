@@ -34,13 +34,15 @@ def configuration(path):
 # Gather the level files that each reader names
 read = []
 lane = configuration("signoff/due_lane.toml")
-top = configuration("signoff/due_top.toml")
+# From release 1.2 the top's sign-off is the ECO's configuration
+top_path = os.environ.get("VIEWS_TOP_CONFIG", "signoff/due_top_eco.toml")
+top = configuration(top_path)
 for key in ("def", "gds"):
     read.append(("sign-off of due_lane", "due_lane", lane["files"][key]))
     read.append(("sign-off of due_top", "due_top", top["files"][key]))
 blocks = [macro for macro in top.get("macro", []) if macro.get("name") == "due_lane"]
 if len(blocks) != 1:
-    fail("signoff/due_top.toml does not name due_lane once as a macro")
+    fail(f"{top_path} does not name due_lane once as a macro")
 block = blocks[0]
 read.append(("sign-off of due_top", "due_lane", block["lef"]))
 read.append(("sign-off of due_top", "due_lane", block["gds"]))

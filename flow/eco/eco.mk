@@ -55,7 +55,7 @@ eco-bench: $(ECO)/design.json
 # Synthesis of the patched RTL, redone when the copy's RTL changes in content
 ECO_RTL = $(sort $(wildcard $(ECO_SRC)/rtl/common/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/top/*.sv)) $(ECO_SRC)/rtl/lane/due_lane.sv
 $(ECO)/rtl.sha: $(ECO_SRC)/design.json constraints/due_top.func.sdc tools/synth.tcl FORCE
-	@cd $(ECO_SRC) && find rtl -type f | sort | xargs sha256sum > $(CURDIR)/$@.new; \
+	@(cd $(ECO_SRC) && find rtl -type f | sort | xargs sha256sum) > $@.new; \
 	  sha256sum constraints/due_top.func.sdc tools/synth.tcl >> $@.new; \
 	  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: patched RTL changed"; fi
 $(ECO)/synth/due_top.v: $(ECO)/rtl.sha
@@ -98,11 +98,11 @@ $(ECO)/%.spef: $(ECO)/%.odb flow/extract.tcl
 # Repair on the extracted wires, the slow corner and then the fast one, each
 # in a session of its own
 $(ECO)/repair_SS.odb: $(ECO)/edit.odb $(ECO)/edit.spef flow/eco/repair.tcl flow/eco/corner.tcl flow/top/timing.tcl tools/hold.tcl
-	CORNER=SS ECO_FROM=edit ECO_TO=repair_SS $(ECO_ENV) $(ECO_RUN) flow/eco/repair.tcl > $(ECO)/repair_SS.log 2>&1 || \
+	CORNER=SS ECO_FROM=edit ECO_TO=repair_SS ECO_ADDED=edit $(ECO_ENV) $(ECO_RUN) flow/eco/repair.tcl > $(ECO)/repair_SS.log 2>&1 || \
 	  { tail -n 30 $(ECO)/repair_SS.log; exit 1; }
 	@grep '^repair:' $(ECO)/repair_SS.log
 $(ECO)/repair_FF.odb: $(ECO)/repair_SS.odb $(ECO)/repair_SS.spef flow/eco/repair.tcl flow/eco/corner.tcl flow/top/timing.tcl tools/hold.tcl
-	CORNER=FF ECO_FROM=repair_SS ECO_TO=repair_FF $(ECO_ENV) $(ECO_RUN) flow/eco/repair.tcl > $(ECO)/repair_FF.log 2>&1 || \
+	CORNER=FF ECO_FROM=repair_SS ECO_TO=repair_FF ECO_ADDED="edit repair_SS" $(ECO_ENV) $(ECO_RUN) flow/eco/repair.tcl > $(ECO)/repair_FF.log 2>&1 || \
 	  { tail -n 30 $(ECO)/repair_FF.log; exit 1; }
 	@grep '^repair:' $(ECO)/repair_FF.log
 

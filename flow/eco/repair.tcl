@@ -17,7 +17,8 @@ remove_fillers
 # Only the cells that the ECO added, and the nets that reach them, may be
 # sized or buffered, so that no cell of the start moves or changes.
 set added {}
-foreach file [glob -nocomplain $reports/*_cells.txt] {
+foreach stage $::env(ECO_ADDED) {
+  set file $reports/${stage}_cells.txt
   set source [open $file]
   while {[gets $source line] >= 0} {
     if {[regexp {^added (.+)$} $line -> name]} {
