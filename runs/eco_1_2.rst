@@ -139,8 +139,28 @@ patched RTL and ``gatesim`` on the ECO's netlist, ``coverage``,
 ``mutants``, ``crossings``, ``slack`` in both modes at SS, TT and FF,
 ``drc`` on 267 of the die's 1,334 windows, ``lvs``, ``power``, ``ir`` and
 ``levels``. ``mutants`` left the draw's six survivors of release 1.1 (9,
-14, 19, 24, 95 and 96), which ``runs/mutants.rst`` answers; the testbench
-patch's check against 96 came after this run.
+14, 19, 24, 95 and 96), which ``runs/mutants.rst`` answers.
+
+The testbench patch then gained the check that catches mutant 96, and the
+function checks were run again on the same layout (``signoff run ... --only
+bench,gatesim,coverage,mutants`` with 13 jobs at commit ``7a474a9``):
+``bench``, ``gatesim``, ``coverage`` and ``mutants`` pass, with 26 of 30
+mutants of the draw over all modules caught and 19 of 20 of the control
+draw (release 1.1: 26 and 18). The survivors are 9, 14, 19, 24 and 95, of
+which ``make prove-mutants`` proves 9, 24 and 95 equivalent; 14 and 19 stay
+listed in ``runs/mutants.rst``. A rerun of ``make prove-lane-state-reset``
+passed in 102 s and ``make prove-capture-linger-case`` failed on its wrong
+variant, as it must.
+
+Hand-off views
+--------------
+
+``make views`` built the 25 views from the lane and the ECO's top, and
+``make check-views`` passed in every step on them at commit ``5d79c29``:
+the manifest, the sources (the 12 files that the ECO's sign-off and the top
+read are the views), both GDS files, the timing and parasitics of both
+levels at SS, TT and FF, and the host port groups on the top's abstract
+(worst setup +174.1 ps at SS, on ``s_axil_arready``).
 
 Before and after
 ----------------
@@ -229,8 +249,17 @@ What failed on the way
 - The four-state check's own bench probed ``0x0034`` as unmapped and failed
   on the patched copy; the testbench patch moves that probe to ``0x0038``.
 
+- The ECO's make chain ran again from synthesis on every call, because the
+  patched RTL's checksum list was written into the wrong folder and never
+  existed. The rerun gave the same stage and frozen figures, and the list
+  is now written.
+
 What is not done
 ----------------
 
 - No whole ``make signoff`` from an empty build folder has been run on the
-  ECO, neither the recording run nor the release run.
+  ECO, neither the recording run nor the release run, so release 1.2 is not
+  signed off and ``runs/signoff.csv`` has no row for ``due_top_eco``.
+- The lane's own checks and the release 1.1 bad-input cases were not run
+  again on this build; the record and release runs run them all.
+- CI has not yet run with the ECO's steps.

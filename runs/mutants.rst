@@ -276,8 +276,13 @@ run passes with no mutant chosen) and on the RTL with the release 1.2
 patch: ``stop`` passes in Verilator (3.1 s, 697 checks, 39 us simulated
 against 33 us before) from the default start, from random starts (seeds 1
 and 2) and from all ones, and in the four-state simulator. The mutants
-check itself was not run again, and the gate-level runs of ``stop`` were
-not repeated.
+check was then run on the ECO's configuration, whose draw over the patched
+RTL gives the same six mutants (``signoff run signoff/due_top_eco.toml
+--only bench,gatesim,coverage,mutants`` with 13 jobs at commit
+``7a474a9``): mutant 96 is caught there, the control draw reaches 19 of 20
+(95%) and the draw over all modules stays at 26 of 30, and ``gatesim``
+passes the bench, ``stop`` included, on the ECO's netlist
+(``runs/eco_1_2.rst``).
 
 The proofs cover the units named in each job, with everything else as free
 inputs. They start from zeros, not from any state, take every
@@ -346,7 +351,8 @@ What was not done
 - The proofs of mutants 9, 24 and 95 start from zeros, cover the units
   that each job names and take the other inputs as free; mutant 24's job
   checks bit 0 of the capture words.
-- The mutants check was not run again with the ``stop`` run's new check.
+- The mutants check with the ``stop`` run's new check was run on the
+  ECO's configuration only, not on release 1.1's.
 - The entry life proof covers entry 4, which the mutant touches; the
   other entries were not run.
 - The mutants check was run at the default seed only, and the whole

@@ -399,6 +399,18 @@ only. The record of each run is named in the last column.
      - 0
      - 155 cells added, 50 removed, none moved; 551 nets routed again
      - ``eco_1_2.rst``
+   * - top, release 1.2 ECO, whole sign-off run of its configuration on
+       the development build, then its function checks again with the
+       testbench patch's check against mutant 96
+     - bf1b35a with ``eco/rtl.patch``
+     - +12.3
+     - 0
+     - +9.6
+     -
+     - sign-off deck passed on 267 of 1,334 windows
+     - 30 checks passed, ``record`` failed for want of the ECO's rows;
+       mutants 26 of 30 and 19 of 20
+     - ``eco_1_2.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
