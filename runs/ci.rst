@@ -131,3 +131,13 @@ else running on the machine, passed every step in 972 s. The longest chain
 was the top's mutants and coverage (970 s), then the unit tests and the
 lane's chains (the unit tests 321 s, the benches of both levels 390 s,
 the lane's coverage 379 s).
+
+From commit ``cc7e980`` on, CI also makes the release 1.2 ECO's patched
+copy once, builds the patched testbench under the ECO's configuration
+beside the two levels' benches, runs the unit tests on the patched copy
+too, and fails the copy on a patch with a wrong line number. A clean clone
+of commit ``b2d31c7``, run with an empty HOME and nothing else running on
+the machine, passed every step in 1,102 s. The longest chain was the top's
+mutants and coverage (1,101 s), then the unit tests on the sources and the
+patched copy (650 s) and the benches of both levels and of the ECO
+(561 s).

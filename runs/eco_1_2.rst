@@ -262,4 +262,5 @@ What is not done
   signed off and ``runs/signoff.csv`` has no row for ``due_top_eco``.
 - The lane's own checks and the release 1.1 bad-input cases were not run
   again on this build; the record and release runs run them all.
-- CI has not yet run with the ECO's steps.
+- CI with the ECO's steps passed on a clean clone of commit ``b2d31c7`` in
+  1,102 s (``runs/ci.rst``); the CI service has not run it yet.
