@@ -12,6 +12,14 @@ RTL and testbench changes are the patches ``eco/rtl.patch`` and
 sign-off configuration is ``signoff/due_top_eco.toml``. The lane is not
 changed.
 
+No file that builds release 1.1's database has changed since release 1.1
+(``git diff b50199f`` shows no change under ``rtl``, ``tb``,
+``constraints``, ``tools``, ``flow/top``, ``flow/lane``, in ``flow``'s
+level scripts or in ``design.json``). The Makefile gained the ECO's
+include, the unit tests on the patched copy, and the switch of its sign-off
+and hand-off targets to the ECO's top; two checks gained a setting that
+names the ECO's configuration.
+
 The runs below were made at commits ``cc7e980`` to ``7a474a9`` in the build
 folder of release 1.1's release run, on eight layout threads.
 ``eco/start.sha256`` holds the checksums of the routed top's DEF and
