@@ -12,6 +12,27 @@ RTL and testbench changes are the patches ``eco/rtl.patch`` and
 sign-off configuration is ``signoff/due_top_eco.toml``. The lane is not
 changed.
 
+Recording run
+-------------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=13`` ran at commit ``35135c6`` in a
+checkout whose build folder started empty, from 02:19 UTC. It built the
+lane and release 1.1's top from synthesis, the ECO on that top and the
+views, judged the lane and then the ECO's top, recorded their figures in
+``runs/signoff.csv`` (17 rows for ``due_top_eco``; the lane's rows came out
+unchanged), and then ran the project's own checks::
+
+    SIGNOFF PASS due_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS due_top_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+``lock`` had nothing to judge because that checkout had no locked files
+beside it; the release run must be made where they are. The ECO's final
+DEF from the empty build has the same checksum as the development build's
+(``3a478fbf...``), so every figure below holds for it. The own checks'
+result is given at the end of this record. The release run, with the
+release bars and this record, is still to be made, so release 1.2 is not
+yet signed off.
+
 No file that builds release 1.1's database has changed since release 1.1
 (``git diff b50199f`` shows no change under ``rtl``, ``tb``,
 ``constraints``, ``tools``, ``flow/top``, ``flow/lane``, in ``flow``'s
@@ -265,9 +286,9 @@ What failed on the way
 What is not done
 ----------------
 
-- No whole ``make signoff`` from an empty build folder has been run on the
-  ECO, neither the recording run nor the release run, so release 1.2 is not
-  signed off and ``runs/signoff.csv`` has no row for ``due_top_eco``.
+- The release run, ``make signoff RELEASE=1`` from an empty build folder
+  with the recording run's rows committed, has not been made, so release
+  1.2 is not signed off with the release bars.
 - The lane's own checks and the release 1.1 bad-input cases were not run
   again on this build; the record and release runs run them all.
 - CI with the ECO's steps passed on a clean clone of commit ``b2d31c7`` in

@@ -411,6 +411,17 @@ only. The record of each run is named in the last column.
      - 30 checks passed, ``record`` failed for want of the ECO's rows;
        mutants 26 of 30 and 19 of 20
      - ``eco_1_2.rst``
+   * - both levels, release 1.2 recording run: ``make signoff`` from an
+       empty build folder, lane and the ECO's top to GDS and views, sign-off
+       with ``--record``, own checks
+     - bf1b35a with ``eco/rtl.patch``
+     - lane +13.6, top +12.3
+     - 0
+     - lane +6.7, top +9.6
+     -
+     - sign-off deck passed at both levels
+     - SIGNOFF PASS due_lane (26 passed) and due_top_eco (29 passed)
+     - ``eco_1_2.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;

@@ -33,3 +33,20 @@ due_top,setup_slack_ns,0.01624
 due_top,synth_cells,23060
 due_top,timed_endpoints,41911
 due_top,wire_length_um,644374
+due_top_eco,bench_cycles_per_header,2.15
+due_top_eco,bench_cycles_per_prb,2.008
+due_top_eco,bench_rx_gbps,200
+due_top_eco,bench_verdict_latency_cycles,8
+due_top_eco,cell_area_um2,5838.3
+due_top_eco,core_area_um2,127007
+due_top_eco,die_area_um2,128595
+due_top_eco,excepted_endpoints,151
+due_top_eco,exceptions,10
+due_top_eco,hold_slack_ns,0.009622
+due_top_eco,max_delays_ns,5.0014
+due_top_eco,period_ns,0.8138
+due_top_eco,power_mw,122.81
+due_top_eco,setup_slack_ns,0.012311
+due_top_eco,synth_cells,23025
+due_top_eco,timed_endpoints,41945
+due_top_eco,wire_length_um,647226
