@@ -28,10 +28,14 @@ unchanged), and then ran the project's own checks::
 ``lock`` had nothing to judge because that checkout had no locked files
 beside it; the release run must be made where they are. The ECO's final
 DEF from the empty build has the same checksum as the development build's
-(``3a478fbf...``), so every figure below holds for it. The own checks'
-result is given at the end of this record. The release run, with the
-release bars and this record, is still to be made, so release 1.2 is not
-yet signed off.
+(``3a478fbf...``), so every figure below holds for it. The run ended at
+04:39 UTC (2 h 20 min) with exit status 0: every project check passed on
+the lane and on the ECO's layout (the layout checks of both levels, the IR
+sum, hold cells 981 and 3,094, scan shift of 9,071 and 80,900 flops,
+four-state, flat timing at both levels, top +11.4 ps setup and +6.6 ps
+hold), and every bad-input case failed as it must, the patched copy's
+included. The release run, with the release bars and this record, is still
+to be made, so release 1.2 is not yet signed off.
 
 No file that builds release 1.1's database has changed since release 1.1
 (``git diff b50199f`` shows no change under ``rtl``, ``tb``,
