@@ -53,13 +53,11 @@ UNIT_TESTS := $(patsubst tests/unit/%/run.sh,unit-%,$(wildcard tests/unit/*/run.
 UNIT_JOBS ?= 4
 .PHONY: $(UNIT_TESTS)
 
-# From release 1.2 they also run on the ECO's patched copy of the sources.
 test:
 	@[ -n "$(UNIT_TESTS)" ] || { echo "test: no unit test scripts found" >&2; exit 1; }
-	@status=0; $(MAKE) --no-print-directory -k -j $(UNIT_JOBS) --output-sync=target $(UNIT_TESTS) || \
-	  { echo "test: FAIL, see the scripts' lines above"; status=1; }; \
-	$(MAKE) --no-print-directory eco-test || status=1; \
-	[ $$status -eq 0 ] && echo "test: every unit test script passed, on the sources and on the patched copy"; exit $$status
+	@$(MAKE) --no-print-directory -k -j $(UNIT_JOBS) --output-sync=target $(UNIT_TESTS) || \
+	  { echo "test: FAIL, see the scripts' lines above"; exit 1; }
+	@echo "test: every unit test script passed"
 
 $(UNIT_TESTS): unit-%:
 	@echo "test: tests/unit/$*/run.sh"
@@ -249,11 +247,8 @@ TOP_FINAL := build/top/final/due_top
 LANE_VIEW_FILES = $(LANE_FINAL).gds $(LANE_FINAL).def $(LANE_FINAL).v $(foreach corner,SS TT FF,$(LANE_FINAL)_$(corner).spef) \
   $(LANE)/abstract/due_lane.lef $(foreach corner,SS TT FF,$(LANE)/abstract/due_lane_$(corner).lib) \
   constraints/due_lane.func.sdc constraints/due_lane.shift.sdc
-# From release 1.2 the top's views are those of the ECO on release 1.1's top.
-HANDOFF_TOP := build/eco
-HANDOFF_FINAL := $(HANDOFF_TOP)/final/due_top
-TOP_VIEW_FILES = $(HANDOFF_FINAL).gds $(HANDOFF_FINAL).def $(HANDOFF_FINAL).v $(foreach corner,SS TT FF,$(HANDOFF_FINAL)_$(corner).spef) \
-  $(HANDOFF_TOP)/abstract/due_top.lef $(foreach corner,SS TT FF,$(HANDOFF_TOP)/abstract/due_top_$(corner).lib) \
+TOP_VIEW_FILES = $(TOP_FINAL).gds $(TOP_FINAL).def $(TOP_FINAL).v $(foreach corner,SS TT FF,$(TOP_FINAL)_$(corner).spef) \
+  build/top/abstract/due_top.lef $(foreach corner,SS TT FF,build/top/abstract/due_top_$(corner).lib) \
   constraints/due_top.func.sdc constraints/due_top.shift.sdc constraints/due_top.abstract.func.sdc
 
 # Notes carried by the manifest's rows
@@ -272,8 +267,7 @@ lane-handoff: lane-views
 	cp $(LANE_VIEW_FILES) $(VIEWS)/due_lane/
 	@ls -l $(VIEWS)/due_lane
 
-top-handoff: eco-views $(HANDOFF_FINAL).gds $(HANDOFF_TOP)/abstract/due_top.lef $(foreach corner,SS TT FF,$(HANDOFF_TOP)/abstract/due_top_$(corner).lib) \
-  signoff/due_top.sources.toml
+top-handoff: $(TOP_FINAL).gds top-abstract signoff/due_top.sources.toml
 	rm -rf $(VIEWS)/due_top
 	@mkdir -p $(VIEWS)/due_top
 	cp $(TOP_VIEW_FILES) $(VIEWS)/due_top/
@@ -285,10 +279,8 @@ top-handoff: eco-views $(HANDOFF_FINAL).gds $(HANDOFF_TOP)/abstract/due_top.lef 
 # A run records its figures in runs/signoff.csv, which is committed.
 # SIGNOFF_LEVELS names the levels to run, the lane before the top, whose
 # levels check reads the lane's report.
-# From release 1.2 the top is signed off as the ECO on release 1.1's top, and
-# the top's own checks read the ECO's layout.
-OWN_CHECKS ?= $(ECO_CHECK_TARGETS)
-SIGNOFF_LEVELS ?= lane top_eco
+OWN_CHECKS ?= $(CHECK_TARGETS)
+SIGNOFF_LEVELS ?= lane top
 # RELEASE=1 judges the run by the release bars, with nothing open
 # A release compares its figures with the committed record and writes none, so
 # the record comes from an earlier run.
@@ -299,6 +291,3 @@ signoff: views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	[ -n "$(OWN_CHECKS)" ] || { echo "signoff: no own checks are defined" >&2; status=1; }; \
 	exit $$status
-
-# Release 1.2, the functional ECO on the top
-include flow/eco/eco.mk

@@ -9,8 +9,8 @@ module fourstate_bench;
   localparam logic [15:0] REG_STATUS = 16'h0008;
   localparam logic [15:0] REG_LANE_CLOCK_ENABLE = 16'h0010;
   localparam logic [15:0] REG_SCHED_LEAD = 16'h0030;
-  localparam logic [15:0] UNMAPPED = 16'h0034;
-  localparam logic [31:0] ID_VALUE = 32'h4455_4501;
+  localparam logic [15:0] UNMAPPED = 16'h0038;
+  localparam logic [31:0] ID_VALUE = 32'h4455_4502;
 
   // Reset lengths in core_clk cycles, above every minimum of the specification
   localparam int CORE_RESET = 80;

@@ -34,8 +34,7 @@ def configuration(path):
 # Gather the level files that each reader names
 read = []
 lane = configuration("signoff/due_lane.toml")
-# From release 1.2 the top's sign-off is the ECO's configuration
-top_path = os.environ.get("VIEWS_TOP_CONFIG", "signoff/due_top_eco.toml")
+top_path = os.environ.get("VIEWS_TOP_CONFIG", "signoff/due_top.toml")
 top = configuration(top_path)
 for key in ("def", "gds"):
     read.append(("sign-off of due_lane", "due_lane", lane["files"][key]))

@@ -204,7 +204,7 @@ module tb_top;
     tx_rst_n = 1'b1;
 
     $display("access in the first cycle after the resets");
-    read_expect(16'h0000, 32'h4455_4501);
+    read_expect(16'h0000, 32'h4455_4502);
 
     $display("register map");
     read_expect(16'h0030, 32'd2048);
@@ -225,6 +225,10 @@ module tb_top;
     read_expect(16'h004C, 32'h6);
     read_expect(16'h000C, 32'd0);
     read_expect(16'h0008, 32'd0);
+    read_expect(16'h0034, 32'd0);
+    write_expect(16'h0034, 32'd0, OKAY);
+    write_expect(16'h0034, 32'h0000_00FF, OKAY);
+    read_expect(16'h0034, 32'd0);
     axi_read(16'h0014, first_tick, response);
     read_expect(16'h001C, 32'd0);
     axi_read(16'h0014, data, response);
@@ -241,8 +245,8 @@ module tb_top;
     write_expect(16'h0000, 32'd1, SLVERR);
     write_expect(16'h0008, 32'd1, SLVERR);
     write_expect(16'h001C, 32'd1, SLVERR);
-    write_expect(16'h0034, 32'd1, SLVERR);
-    read_expect(16'h0034, 32'd0, SLVERR);
+    write_expect(16'h0038, 32'd1, SLVERR);
+    read_expect(16'h0038, 32'd0, SLVERR);
     read_expect(16'h0060, 32'd0, SLVERR);
     read_expect(16'h0300, 32'd0, SLVERR);
     read_expect(16'h020C, 32'd0, SLVERR);
@@ -406,7 +410,7 @@ module tb_top;
     if (u_dut.u_clock_root.lane_gate_enable5 !== 1'b0) begin
       fail("lane 5 gate still open 64 cycles after its reset");
     end
-    read_expect(16'h0000, 32'h4455_4501);
+    read_expect(16'h0000, 32'h4455_4502);
 
     if (errors == 0) begin
       $display("PASS tb_top");
