@@ -220,11 +220,15 @@ message's last word counts as sent or not.
      - 64 ``core_clk`` cycles
      - Clears the core logic of the top and of every lane: time base, schedule
        reader, verdict pipeline and counters, capture banks, match tables and
-       lane state. Clears both sides of every receive FIFO. The transmit side
+       lane state. Clears both sides of every receive FIFO. A frame that the
+       MAC goes on sending is dropped up to its ``tlast``, uncounted, and the
+       lane starts at the next frame. The transmit side
        of each lane finishes a message that it has started, through
        ``tlast``, and then drops what is left in its FIFO. ``cfg_clk`` stops
        cleanly, low, and the host interface is held not ready. Configuration
-       registers keep their values.
+       registers keep their values. ``STATUS.ACTIVE_HALF`` and
+       ``SWAP_PENDING`` return to 0. With ``SCHED_ENABLE`` still set, the
+       reader starts again at the next frame boundary.
    * - ``cfg_rst_n``
      - 32 ``cfg_clk`` cycles
      - Clears the host interface, the bridge, the top's configuration
@@ -275,7 +279,8 @@ parser works on the frame after the MAC, with the FCS removed.
      - other types are counted in ``OTHER_FRAMES`` and dropped
    * - +0
      - eCPRI revision (4 bits) = 1, reserved (3), concatenation (1) = 0
-     - otherwise malformed
+     - revision other than 1 or concatenation 1 is malformed, whatever the
+       message type
    * - +1
      - eCPRI message type = 0 (IQ data)
      - type 2 and others are counted in ``OTHER_FRAMES`` and dropped
@@ -330,6 +335,13 @@ is skipped. The header's
 arrival tick is the tick at which the FIFO word that holds its last byte
 (byte +5) is read.
 
+A frame that ends before its EtherType or inside its VLAN tag is malformed.
+A frame of another EtherType that ends with ``tuser`` is counted in
+``OTHER_FRAMES`` alone. A payload size of 8 carries no section and gives no
+verdict and no count. If the payload size ends inside a section's PRBs, the
+section's header is still judged. The eCPRI reserved bits, rb, symInc and any
+bytes after the payload are not checked.
+
 Each mantissa m (two's complement) is expanded with exponent e to
 m x 2^e, saturated to the 16-bit two's complement range.
 
@@ -378,9 +390,12 @@ one more.
 Times are differences of 32-bit tick counts taken modulo 2^32 and read as
 signed, so no boundary of a frame or of the counter changes a result. With
 d = arrival tick - symbol tick: ``EARLY`` if d < window min, ``ON_TIME`` up to
-window max, ``LATE`` up to window max + late grace. An entry stops matching
-for headers whose arrival tick is later than that; such a header is
-``UNMATCHED``.
+window max, ``LATE`` up to window max + late grace. That last tick, symbol
+tick + window max + late grace, is the entry's end. An entry stops matching
+for headers whose arrival tick is later than its end, and such a header is
+``UNMATCHED``. After a load of ``TICK``, every entry whose end the new count
+has passed stops matching at once, so a header of its key is ``UNMATCHED``
+and credits nothing.
 
 A ``MALFORMED`` verdict takes as its arrival tick the tick of the FIFO read
 at which the fault was found. A MAC error is known only at the frame's end, so headers of that frame that
@@ -388,24 +403,33 @@ were already judged keep their verdicts, and the frame adds one ``MALFORMED``.
 
 Only ``ON_TIME``, ``EARLY``, ``LATE`` and ``MISMATCH`` verdicts credit their
 PRBs to the entry. A PRB is credited when it is decompressed, in arrival
-order.
+order. The PRBs of every well-formed section are decompressed and captured,
+whether or not they credit an entry.
 
 A header read from the receive FIFO in cycle A (its arrival tick) has its
 verdict on the lane's ``verdict_*`` port in cycle A + 5, and the top commits
-it in cycle A + 8, the commit tick. ``MISSING`` verdicts are committed when their entry retires, in
-a cycle that no header verdict uses.
+it in cycle A + 8, the commit tick. When the read that holds a header's last
+byte also ends the frame, truncated or with ``tuser``, the header's verdict
+still comes in cycle A + 5, and the frame's ``MALFORMED`` follows in cycle
+A + 6 and is committed in cycle A + 9. ``MISSING`` verdicts are
+committed when their entry retires, in a cycle that no header verdict uses.
 
 Match entry life
 ----------------
 
 An entry is allocated when its section is issued, and becomes matchable when
-the top reports that its descriptor is written. It stays matchable up to the
-tick symbol start + window max + late grace. It retires when that tick has
-passed and no header or PRB of it is in the pipeline. A hit in the same cycle
+the top reports that its descriptor is written. It stays matchable up to its
+end, and retires when its end has passed and no header or PRB of it is in the
+pipeline. A hit in the same cycle
 as the retirement check wins, and the check is made again later. On
 retirement a section with no PRB received is judged ``MISSING``, the lane
 writes the receive record, and the index is reused only after the top reports
-that write done.
+that write done. Live entries are judged and retired with the current
+``WINDOW_MIN``, ``WINDOW_MAX`` and ``LATE_GRACE``.
+
+After a load of ``TICK``, an entry whose end the new count has passed retires
+within a few tens of cycles, as ``MISSING`` if it had no PRB. An entry whose
+end is still ahead keeps its window and is judged as usual.
 
 The register limits keep an entry's life under 10 ms (advance under
 2^22 ticks, window max under 2^22, grace under 2^20: 7.7 ms at most), so the
@@ -420,8 +444,11 @@ the release of ``core_rst_n``. A frame has 12,288,000 ticks. The frame
 position counts ticks in the frame and the frame ID (8 bits) counts frames. A
 ``frame_sync`` in a cycle whose frame position is not 0 moves the origin: the
 position restarts at 0, the frame ID advances by one, ``SYNC_MOVES`` counts
-it, and the schedule reader restarts its list at the head with the new
-origin as period start. A missing ``frame_sync`` changes nothing.
+it, and, while the reader runs, every lane's walk of the schedule (below)
+restarts at the head of the list with the new origin as period start.
+Sections that an active lane holds at such a move are not issued. The lane drops them and counts each in
+``SKIPPED`` before it takes a section sent under the new origin. A missing
+``frame_sync`` changes nothing.
 
 The schedule has two halves of 256 sections. Section i of half h is word 0 in
 schedule bank 2h and word 1 in bank 2h + 1, both at address i.
@@ -465,27 +492,49 @@ schedule bank 2h and word 1 in bank 2h + 1, both at address i.
      - reserved, write 0
 
 The period is ``PERIOD_SLOTS`` slots of 1,228,800 / 2^``NUMEROLOGY`` ticks,
-``PERIOD_TICKS`` in all, at most one frame. The list of the active half holds
-``LIST_LENGTH`` sections, ordered by issue offset (symbol start minus the
-advance of the section's lane). The reader keeps the period start tick and
-the slot and frame numbers at the period start. For each section it computes
-the absolute symbol tick, the frameId, subframeId and slotId, and sends the
-section to its lane when the tick count reaches its issue tick minus
-``SCHED_LEAD``. The top keeps its own copy of each lane's ``ADVANCE``
-register for this, written by the same host write. Sections for a lane that is not active are passed over. After
-the last section the period start advances by ``PERIOD_TICKS`` and the reader
-starts again at the head. A requested swap of halves takes effect at that
-wrap, and ``STATUS.ACTIVE_HALF`` then changes.
+``PERIOD_TICKS`` in all, at most one frame. The list of half h holds
+``LIST_LENGTH``\ h sections, ordered by issue offset (symbol start minus the
+advance of the section's lane).
+
+The reader keeps one walk of the list for each lane. Each walk holds a place
+in the list, a period start tick with the slot and frame numbers at it, and a
+half. A walk steps through the list in time: it passes over another lane's
+section when the tick count reaches that section's issue tick (by its own
+lane's advance) minus ``SCHED_LEAD``, and sends its own lane's sections in
+list order. For each it computes the absolute
+symbol tick, the frameId, subframeId and slotId, and sends the section when
+the tick count reaches its issue tick minus ``SCHED_LEAD``. The top keeps its
+own copy of each lane's ``ADVANCE`` register for this, written by the same
+host write. A lane takes a section while it holds fewer than four that it has
+not issued. A lane that holds four delays only its own later sections, and
+the other lanes' walks go on. Sections for a lane that is not active are
+passed over. After the last section of the list a walk's period start
+advances by ``PERIOD_TICKS``, and the walk starts its next pass at the head.
+Each walk takes a requested swap of halves at its own wrap.
+``STATUS.ACTIVE_HALF`` changes and ``SWAP_PENDING`` clears when every lane's
+walk has taken the new half. While the reader is stopped, a requested swap
+takes effect at once.
+
+Every issue offset of a list lies from 0 to ``PERIOD_TICKS`` − 1. A section
+whose issue would fall before the period start is written for the next
+period, with ``PERIOD_TICKS`` added to its symbol start and ``PERIOD_SLOTS``
+to its slot offset, and is sent in the pass before. Symbol starts may
+therefore exceed ``PERIOD_TICKS``.
 
 When ``CONTROL.SCHED_ENABLE`` is set, the reader takes the next frame
-boundary as its first period start (slot 0 of the next frame) and begins its
-list at once, so the enable must come at least the largest advance plus
-``SCHED_LEAD`` before that boundary for no section to be skipped. The block
-takes ``PERIOD_TICKS`` and ``PERIOD_SLOTS`` as given and does not check that
-they agree. A lane issues a held section when the tick count reaches its issue
-tick. A section that reaches the lane more than 1,024 ticks after its issue
-tick is not issued and is counted in ``SKIPPED``. A section that finds the
-match table full is not issued and is counted in ``TABLE_FULL``.
+boundary as the first period start of every walk (slot 0 of the next frame)
+and begins at once, so the enable must come at least ``SCHED_LEAD`` before
+that boundary for no section to be skipped. Symbols of the first period
+whose issue would come before that boundary get no section. The block takes
+``PERIOD_TICKS`` and ``PERIOD_SLOTS`` as given and does not check that they
+agree.
+
+A lane issues a held section when the tick count reaches its issue tick and
+the transmit FIFO has room for its message. A section that the lane has not
+issued 1,024 ticks after its issue tick, because it reached the lane late or
+waited behind the lane's other sections or for room in the transmit FIFO, is
+not issued and is counted in ``SKIPPED``. A section that finds the match
+table full is not issued and is counted in ``TABLE_FULL``.
 
 C-plane messages sent
 ---------------------
@@ -493,8 +542,8 @@ C-plane messages sent
 Each issued section is sent as one C-plane frame of section type 1 with one
 section: the lane's destination and source MAC addresses, an optional VLAN
 tag, EtherType ``0xAEFE``, eCPRI revision 1, message type 2, the payload
-size, ``ecpriPcid`` = eAxC ID, ``ecpriSeqid`` = {a sequence number that
-counts the lane's messages (8 bits), E = 1, subsequence 0}; then
+size, ``ecpriPcid`` = eAxC ID, ``ecpriSeqid`` = {sequence ID (8 bits),
+E = 1, subsequence 0}; then
 dataDirection, payloadVersion 1, filterIndex, frameId, subframeId, slotId,
 startSymbolId, numberOfSections 1, sectionType 1, udCompHdr ``0x91``, a
 reserved byte; then sectionId, rb 0, symInc 0, startPrbc, numPrbc, reMask
@@ -502,8 +551,16 @@ reserved byte; then sectionId, rb 0, symInc 0, startPrbc, numPrbc, reMask
 VLAN tag), sent in 5 (6) words with ``tkeep`` trimming the last. The MAC
 pads it.
 
+The sequence ID counts the lane's messages of each eAxC separately, modulo
+256, and the first message of an eAxC after ``core_rst_n`` carries 0. A lane
+follows up to eight eAxCs at a time. A message of a ninth eAxC takes the place
+of the eAxC that the lane began to follow earliest and carries 0, and a later
+message of the eAxC that lost its place starts at 0 again.
+
 A message is started towards the MAC only when all of its words are in the
-transmit FIFO, so a reset of the core side never joins or cuts messages.
+transmit FIFO, so a reset of the core side never joins or cuts messages. Once
+started, a message's words are offered in consecutive ``tx_clk`` cycles up to
+``tlast``, except while the MAC holds ``tready`` low.
 
 Lane states
 -----------
@@ -713,7 +770,8 @@ between is either counted or cleared.
    * - ``0x48``
      - ``SKIPPED``
      - RO
-     - sections received after their issue time had passed
+     - sections not issued within 1,024 ticks of their issue tick, and
+       sections held at a move of the origin
    * - ``0x4C``
      - ``DRAIN_DISCARDED``
      - RO
@@ -740,9 +798,10 @@ The configuration registers (RW) are cleared by ``cfg_rst_n`` only, except
 ``core_rst_n``. The lane's counters are cleared by ``core_rst_n`` only.
 
 The schedule SRAMs have no byte write. A 64-bit word is written as its low
-half and then its high half: the low half is held in the bridge and the word
-is written with the high half. Descriptor words are laid out as below; the
-capture banks hold 64-bit sample words.
+half and then its high half. The bridge keeps the last low half written to
+any schedule word, which other accesses leave as it is, and writes it with
+the next high half to that high half's word. Descriptor words are laid out as
+below; the capture banks hold 64-bit sample words.
 
 .. list-table:: Descriptor SRAM of lane k
    :header-rows: 1
@@ -756,7 +815,8 @@ capture banks hold 64-bit sample words.
    * - 2e + 1
      - receive record of entry e: [23:0] first header arrival minus symbol
        tick; [47:24] last header arrival minus symbol tick; [56:48] PRBs
-       received; [57] a header was received; [58] early; [59] late;
+       received, held at 511; [57] a header was received; [58] early and
+       [59] late, set by ``EARLY`` and ``LATE`` verdicts only;
        [60] a header failed the lane's PRB-range or udCompHdr check (a
        mismatch found by the top's descriptor compare shows only in the
        verdict counters)

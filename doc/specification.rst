@@ -157,8 +157,8 @@ Lane data flow
 
 Data enters a lane at its south edge from the port's MAC and leaves at its
 north edge towards the top. Every stage after the receive FIFO advances one
-step each cycle and never stalls, so that every verdict appears a fixed
-number of cycles after its arrival.
+step each cycle and never stalls, so that every header's verdict appears a
+fixed number of cycles after its arrival.
 
 Receive FIFO
 ~~~~~~~~~~~~
@@ -227,13 +227,15 @@ C-plane generator
 
 The generator takes sections from the schedule reader as two beats each and
 holds them in a queue. When the tick count reaches a held section's issue
-tick, the generator allocates a match entry, writes the section's descriptor
-to the top and builds the C-plane message. A message enters the transmit FIFO
+tick and the transmit FIFO has room for its message, the
+generator allocates a match entry, writes the section's descriptor to the top
+and builds the C-plane message. A message enters the transmit FIFO
 (16 words, asynchronous, towards ``tx_clk``) and is started towards the MAC
 only when all its words are in the FIFO. The entry becomes matchable when the
-top reports the descriptor write done. The rules for sections that arrive
-late or find the table full, and the message format, are in the sections Time
-base and schedule and C-plane messages sent of the document Interface.
+top reports the descriptor write done. The rules for sections that are not
+issued in time or find the table full, and the message format, are in the
+sections Time base and schedule and C-plane messages sent of the document
+Interface.
 
 Entry life and lane states
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,12 +264,22 @@ Time base
    equals the top's count in the same cycle.
 
 Schedule reader
-   The reader walks the active half of the schedule in issue order and sends
-   each section to its lane ``SCHED_LEAD`` ticks before the section's issue
-   tick. The lane holds the section until the issue tick itself, so a lane
-   with a short advance never holds up sections for the other lanes. Two
-   schedule banks are read in parallel, one word from each, so a section
-   takes one read.
+   The reader keeps one walk of the list for each lane, a cursor that holds
+   a list index, a period start with its slot and frame numbers, and a half.
+   Each walk steps through the whole list in time: it passes over another
+   lane's section at that section's send tick (its issue tick, by its own
+   lane's advance, less ``SCHED_LEAD``), and sends its own lane's sections at
+   their send ticks. The lane holds a section until the issue tick itself. A
+   lane takes a section only while it holds fewer than four, and while it
+   holds four only its own walk waits, so a lane with a short advance or a
+   full queue never holds up sections for the other lanes. The walks share
+   one read a cycle of the schedule banks, host accesses first. Two banks
+   are read in parallel, one word from each, so a section takes one read. A
+   walk reads at most every fifth cycle, and a send takes the shared send
+   register for about ten cycles, so sections of one issue tick leave about
+   ten cycles apart. When the origin moves, every walk restarts at the head,
+   and each active lane is first sent a marker, a section with bit 63 of both
+   beats set, on which the lane drops the sections that it holds.
 
 Verdict units
    One unit sits beside each lane's descriptor SRAM in the strip, over its
@@ -297,9 +309,12 @@ Verdict latency
 
 The document Interface fixes the verdict on the lane's ``verdict_*`` port in
 cycle A + 5 and the commit in cycle A + 8, for a header whose arrival tick is
-A. The requirement is at most 10 cycles, so two cycles stay in reserve. Each
-row below names the work done in a cycle and the register that takes its
-result at the end of that cycle.
+A. The requirement is at most 10 cycles, so two cycles stay in reserve. The
+lane gives one verdict a cycle, so when the FIFO read that holds a header's
+last byte also ends the frame, truncated or with ``tuser``, the header's
+verdict leaves at A + 5 and the frame's ``MALFORMED`` at A + 6, committed at
+A + 9 with one cycle in reserve. Each row below names the work done in a cycle
+and the register that takes its result at the end of that cycle.
 
 .. list-table::
    :header-rows: 1
@@ -340,8 +355,8 @@ result at the end of that cycle.
 
 Only ``ON_TIME``, ``EARLY`` and ``LATE`` verdicts read the descriptor. The
 others pass through the same stages with the read skipped, so the verdict
-unit commits every verdict but ``MISSING`` eight cycles after the lane read
-it. In cycle A + 8 both candidate counter values are formed before the
+unit commits every verdict but ``MISSING`` three cycles after it leaves the
+lane. In cycle A + 8 both candidate counter values are formed before the
 compare settles, so that the compare only selects between them.
 
 Clocks and modes
@@ -1064,7 +1079,7 @@ as ``FIGURE name value``. Each run is selected by ``+test=NAME``.
    * - ``cycles_per_prb``
      - ``capacity``
      - One lane's ``rx_clk`` is driven faster than the lane drains, so that
-       its FIFO stays full, with sections of 273 PRBs and no capture. The
+       its FIFO stays full, with sections of 255 PRBs and no capture. The
        testbench divides the core cycles of the measured window by the PRBs
        that the lane accepted at its MAC port in that window.
      - 2

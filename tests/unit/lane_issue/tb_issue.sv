@@ -73,6 +73,7 @@ module tb_issue;
     logic [63:0] first;
     logic [63:0] second;
     logic [31:0] issue_tick;
+    bit          flushed;
   } section_t;
 
   section_t    sent[$];
@@ -83,6 +84,8 @@ module tb_issue;
   int unsigned count_full;
   int unsigned count_skipped;
   int unsigned count_discarded;
+  int unsigned count_flushed;
+  int unsigned count_markers;
   int unsigned exact_checks;
   bit          expect_exact;
   bit          skip_seen;
@@ -100,18 +103,39 @@ module tb_issue;
     s.second     = {3'd0, 15'($urandom), 8'($urandom_range(1, 255)), 10'($urandom),
                     12'($urandom), 16'(id)};
     s.issue_tick = symbol_tick - {10'd0, advance};
+    s.flushed    = 1'b0;
+    return s;
+  endfunction
+
+  // Make a marker, whose beats have bit 63 set
+  function automatic section_t make_marker();
+    section_t s;
+    s.first      = {1'b1, 63'd0};
+    s.second     = {1'b1, 63'd0};
+    s.issue_tick = '0;
+    s.flushed    = 1'b0;
     return s;
   endfunction
 
   // Send queued sections as two beats each, as the top does
+  // The lane takes a second beat whatever its ready says. A marker flushes the
+  // sections sent ahead of it.
   always @(posedge clk) begin
     if (rst) begin
       sched_valid <= 1'b0;
       sched_first <= 1'b0;
-    end else if (sched_valid && sched_ready && !sched_first) begin
+    end else if (sched_valid && !sched_first) begin
       sched_valid <= 1'b0;
-      sent.push_back(to_send.pop_front());
-      count_sent++;
+      if (to_send[0].first[63]) begin
+        void'(to_send.pop_front());
+        count_markers++;
+        foreach (sent[i]) begin
+          sent[i].flushed = 1'b1;
+        end
+      end else begin
+        sent.push_back(to_send.pop_front());
+        count_sent++;
+      end
       if (to_send.size() != 0 && $urandom_range(1)) begin
         sched_valid <= 1'b1;
         sched_first <= 1'b1;
@@ -225,6 +249,15 @@ module tb_issue;
         errors++;
       end
     end
+    if (head.flushed) begin
+      if (!skipped) begin
+        $display("ERROR: section %0d held ahead of a marker was not skipped", head.second[15:0]);
+        errors++;
+      end
+      count_flushed++;
+      count_skipped++;
+      return;
+    end
     if (skipped) begin
       count_skipped++;
       skip_seen = 1'b1;
@@ -256,6 +289,8 @@ module tb_issue;
     count_full      = 0;
     count_skipped   = 0;
     count_discarded = 0;
+    count_flushed   = 0;
+    count_markers   = 0;
     exact_checks    = 0;
     expect_exact    = 1'b0;
     skip_seen       = 1'b0;
@@ -329,6 +364,21 @@ module tb_issue;
     drain();
     free_percent = 100;
 
+    // A marker drops the sections held ahead of it, and the next is on time
+    $display("tb_issue: marker");
+    for (int i = 0; i < 3; i++) begin
+      to_send.push_back(make_section(5000 + i, next_id++));
+    end
+    to_send.push_back(make_marker());
+    to_send.push_back(make_section(400, next_id++));
+    expect_exact = 1'b1;
+    drain();
+    expect_exact = 1'b0;
+    if (count_flushed != 3 || count_markers != 1) begin
+      $display("ERROR: %0d sections flushed by %0d markers, not 3 by 1", count_flushed, count_markers);
+      errors++;
+    end
+
     // Stop with sections held and more arriving
     $display("tb_issue: drain on stop");
     begin
@@ -358,7 +408,7 @@ module tb_issue;
       $display("ERROR: outcomes do not add up to the sections sent");
       errors++;
     end
-    if (exact_checks != 60 || count_full < 10 || count_discarded < 11) begin
+    if (exact_checks != 61 || count_full < 10 || count_discarded < 11) begin
       $display("ERROR: a phase did not reach its cases");
       errors++;
     end

@@ -21,6 +21,10 @@ module tb_lane;
     forever #1280 tx_clk = ~tx_clk;
   end
 
+  logic [63:0] rx_axis_tdata;
+  logic [7:0]  rx_axis_tkeep;
+  logic        rx_axis_tvalid;
+  logic        rx_axis_tlast;
   logic [63:0] tx_axis_tdata;
   logic [7:0]  tx_axis_tkeep;
   logic        tx_axis_tvalid;
@@ -63,11 +67,11 @@ module tb_lane;
     .core_rst_n        (core_rst_n),
     .rx_rst_n          (rx_rst_n),
     .tx_rst_n          (tx_rst_n),
-    .rx_axis_tdata     (64'd0),
-    .rx_axis_tkeep     (8'd0),
-    .rx_axis_tvalid    (1'b0),
+    .rx_axis_tdata     (rx_axis_tdata),
+    .rx_axis_tkeep     (rx_axis_tkeep),
+    .rx_axis_tvalid    (rx_axis_tvalid),
     .rx_axis_tready    (rx_axis_tready),
-    .rx_axis_tlast     (1'b0),
+    .rx_axis_tlast     (rx_axis_tlast),
     .rx_axis_tuser     (1'b0),
     .tx_axis_tdata     (tx_axis_tdata),
     .tx_axis_tkeep     (tx_axis_tkeep),
@@ -115,16 +119,20 @@ module tb_lane;
   int unsigned errors;
 
   // Run the tick count and answer descriptor writes two cycles after each
-  logic [1:0] done_pipe;
+  // A jump set between two edges is added to the count at the next edge, as a
+  // load of TICK would move it.
+  logic [1:0]  done_pipe;
+  logic [31:0] time_jump;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       time_now  <= 32'h7FFF_F000;
       done_pipe <= '0;
     end else begin
-      time_now  <= time_now + 32'd1;
+      time_now  <= time_now + 32'd1 + time_jump;
       done_pipe <= {done_pipe[0], desc_valid};
     end
+    time_jump = '0;
   end
 
   assign desc_done = done_pipe[1];
@@ -136,6 +144,10 @@ module tb_lane;
   int unsigned frame_words;
   logic [15:0] frame_eaxc [$];
   logic [63:0] descriptor_words [$];
+  bit          receiving;
+  logic [2:0]  verdict_classes [$];
+  logic [5:0]  verdict_entries [$];
+  logic [31:0] verdict_arrivals [$];
 
   always @(posedge core_clk) begin
     if (core_rst_n && desc_valid) begin
@@ -145,9 +157,12 @@ module tb_lane;
       end
     end
     if (core_rst_n && verdict_valid) begin
+      verdict_classes.push_back(verdict_class);
+      verdict_entries.push_back(verdict_entry);
+      verdict_arrivals.push_back(verdict_arrival);
       if (verdict_class == 3'd3) begin
         missing++;
-      end else begin
+      end else if (!receiving) begin
         $display("ERROR: verdict class %0d with no frame received", verdict_class);
         errors++;
       end
@@ -219,6 +234,98 @@ module tb_lane;
     sched_valid = 1'b0;
   endtask
 
+  // Build a U-plane frame of one section with one PRB
+  byte unsigned rx_frame [$];
+
+  task automatic push16(input logic [15:0] value);
+    rx_frame.push_back(value[15:8]);
+    rx_frame.push_back(value[7:0]);
+  endtask
+
+  task automatic build_frame(input logic [15:0] eaxc, input logic [3:0] subframe,
+                             input logic [3:0] slot, input logic [3:0] symbol,
+                             input logic [11:0] section_id, input logic [7:0] frame_id,
+                             input logic [3:0] filter);
+    rx_frame.delete();
+    for (int i = 0; i < 12; i++) begin
+      rx_frame.push_back(8'(i + 1));
+    end
+    push16(16'hAEFE);
+    rx_frame.push_back(8'h10);
+    rx_frame.push_back(8'h00);
+    push16(16'd42);
+    push16(eaxc);
+    push16(16'h0000);
+    rx_frame.push_back({1'b0, 3'd1, filter});
+    rx_frame.push_back(frame_id);
+    push16({subframe, 2'b00, slot, 2'b00, symbol});
+    push16({section_id, 4'b0000});
+    rx_frame.push_back(8'd0);
+    rx_frame.push_back(8'd1);
+    rx_frame.push_back(8'h91);
+    rx_frame.push_back(8'h00);
+    for (int b = 0; b < 28; b++) begin
+      rx_frame.push_back(8'(b));
+    end
+  endtask
+
+  // Send words of the frame on the receive port, driven on the falling edge
+  task automatic rx_send(input int first_word, input int last_word);
+    int words;
+    words = (rx_frame.size() + 7) / 8;
+    for (int w = first_word; w <= last_word && w < words; w++) begin
+      @(negedge rx_clk);
+      rx_axis_tdata = '0;
+      rx_axis_tkeep = '0;
+      for (int b = 0; b < 8; b++) begin
+        if (8 * w + b < rx_frame.size()) begin
+          rx_axis_tdata[8*b +: 8] = rx_frame[8 * w + b];
+          rx_axis_tkeep[b]        = 1'b1;
+        end
+      end
+      rx_axis_tlast  = (w == words - 1);
+      rx_axis_tvalid = 1'b1;
+      @(posedge rx_clk iff rx_axis_tready);
+    end
+    @(negedge rx_clk);
+    rx_axis_tvalid = 1'b0;
+    rx_axis_tlast  = 1'b0;
+  endtask
+
+  // Wait for a falling edge in the cycle whose tick count is the target
+  task automatic wait_tick(input logic [31:0] target);
+    @(negedge core_clk);
+    while ($signed(target - time_now) > 0) begin
+      @(negedge core_clk);
+    end
+    if (time_now !== target) begin
+      $display("ERROR: tick %0d already passed", target);
+      errors++;
+    end
+  endtask
+
+  // Compare the verdicts since the last clear with the expected count of each class
+  task automatic expect_verdicts(input int counts [8], input string name);
+    int seen [8];
+    for (int c = 0; c < 8; c++) begin
+      seen[c] = 0;
+    end
+    foreach (verdict_classes[i]) begin
+      seen[verdict_classes[i]]++;
+      $display("tb_lane: %s: verdict class %0d entry %0d arrival %0d", name, verdict_classes[i],
+               verdict_entries[i], verdict_arrivals[i]);
+    end
+    for (int c = 0; c < 8; c++) begin
+      if (seen[c] != counts[c]) begin
+        $display("ERROR: %s: %0d verdicts of class %0d, expected %0d", name, seen[c], c, counts[c]);
+        errors++;
+      end
+    end
+    verdict_classes.delete();
+    verdict_entries.delete();
+    verdict_arrivals.delete();
+  endtask
+
   logic [63:0] sent_first [SECTIONS];
 
   initial begin
@@ -232,6 +339,12 @@ module tb_lane;
     frames      = 0;
     missing     = 0;
     frame_words = 0;
+    receiving   = 0;
+    time_jump   = '0;
+    rx_axis_tdata  = '0;
+    rx_axis_tkeep  = '0;
+    rx_axis_tvalid = 1'b0;
+    rx_axis_tlast  = 1'b0;
     cfg_clear   = 1'b1;
     cfg_valid   = 1'b0;
     cfg_write   = 1'b0;
@@ -300,6 +413,91 @@ module tb_lane;
     if (!lane_idle || lane_active) begin
       $display("ERROR: lane not idle after the stop");
       errors++;
+    end
+
+    // Jump 2^22 ahead 100 ticks before a section's symbol tick
+    // The rest of the frame is sent six cycles ahead of the jump, so that its
+    // header is read two cycles after it. With this symbol tick the sweep
+    // reaches the entry several cycles later, so the header meets the entry
+    // before the sweep has closed it.
+    $display("tb_lane: a jump of 2^22 ticks 100 ticks before the symbol tick");
+    receiving = 1;
+    verdict_classes.delete();
+    verdict_entries.delete();
+    verdict_arrivals.delete();
+    write_register(2, 32'd1000);
+    write_register(4, 32'd500);
+    write_register(5, 32'd200);
+    write_register(0, 32'd1);
+    @(posedge core_clk iff lane_active);
+    begin
+      logic [31:0] symbol_tick;
+      symbol_tick = time_now + 32'd1412;
+      send_section({7'd0, 1'b0, 4'd1, 4'd4, 4'd3, 4'd2, 8'd7, symbol_tick},
+                   {3'd0, 15'd5, 8'd10, 10'd0, 12'h021, 16'h5000});
+      build_frame(16'h5000, 4'd2, 4'd3, 4'd4, 12'h021, 8'd7, 4'd1);
+      rx_send(0, 2);
+      wait_tick(symbol_tick - 32'd106);
+      fork
+        rx_send(3, 7);
+      join_none
+      wait_tick(symbol_tick - 32'd100);
+      time_jump = 32'd1 << 22;
+      wait fork;
+      repeat (300) @(posedge core_clk);
+      foreach (verdict_classes[i]) begin
+        if (verdict_classes[i] == 3'd4 && $signed(verdict_arrivals[i] - symbol_tick) <= 700) begin
+          $display("ERROR: the header arrived at %0d, before the jump", verdict_arrivals[i]);
+          errors++;
+        end
+      end
+      expect_verdicts('{0, 0, 0, 1, 1, 0, 0, 0}, "jump of 2^22");
+      expect_register(1, 32'h3F03, 32'h0001, "STATUS after the jump of 2^22");
+    end
+
+    // Jump back 510 ticks 3 ticks before a section's end
+    // The first close limit after the jump then has the low bits of the
+    // entry's symbol tick, while the entry is near its end.
+    $display("tb_lane: a jump back of 510 ticks 3 ticks before the end");
+    begin
+      logic [31:0] symbol_tick;
+      symbol_tick = time_now + 32'd1400;
+      send_section({7'd0, 1'b0, 4'd1, 4'd5, 4'd3, 4'd2, 8'd7, symbol_tick},
+                   {3'd0, 15'd5, 8'd10, 10'd0, 12'h022, 16'h5001});
+      build_frame(16'h5001, 4'd2, 4'd3, 4'd5, 12'h022, 8'd7, 4'd1);
+      rx_send(0, 2);
+      wait_tick(symbol_tick + 32'd697);
+      time_jump = -32'sd510;
+      rx_send(3, 7);
+      repeat (800) @(posedge core_clk);
+      foreach (verdict_classes[i]) begin
+        if (verdict_classes[i] == 3'd0 && $signed(verdict_arrivals[i] - symbol_tick) > 500) begin
+          $display("ERROR: the header arrived at %0d, before the jump", verdict_arrivals[i]);
+          errors++;
+        end
+      end
+      expect_verdicts('{1, 0, 0, 0, 0, 0, 0, 0}, "jump back of 510");
+      expect_register(1, 32'h3F03, 32'h0001, "STATUS after the jump back");
+    end
+
+    // Jump 2^23 + 1,000 ahead while a stopped lane drains
+    $display("tb_lane: a jump of 2^23 + 1,000 ticks while the stopped lane drains");
+    write_register(2, 32'd2000);
+    write_register(4, 32'd1000);
+    write_register(5, 32'd500);
+    begin
+      logic [31:0] symbol_tick;
+      symbol_tick = time_now + 32'd2400;
+      send_section({7'd0, 1'b0, 4'd1, 4'd6, 4'd3, 4'd2, 8'd7, symbol_tick},
+                   {3'd0, 15'd5, 8'd10, 10'd0, 12'h023, 16'h5002});
+      wait_tick(symbol_tick - 32'd1900);
+      write_register(0, 32'd0);
+      expect_register(1, 32'h3F03, 32'h0102, "STATUS draining with one entry");
+      wait_tick(symbol_tick + 32'd600);
+      time_jump = (32'd1 << 23) + 32'd1000;
+      repeat (300) @(posedge core_clk);
+      expect_verdicts('{0, 0, 0, 1, 0, 0, 0, 0}, "jump of 2^23 + 1,000");
+      expect_register(1, 32'h3F07, 32'h0004, "STATUS after the jump of 2^23 + 1,000");
     end
 
     if (errors == 0) begin

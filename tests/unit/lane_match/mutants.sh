@@ -46,10 +46,10 @@ mutant() {
 }
 
 mutant close_late due_lane_entries.sv \
-  "s/close_limit   <= time_previous - /close_limit   <= time_previous - 24'd1 - /" \
+  "s/close_limit   <= time_previous - /close_limit   <= time_previous - 32'd1 - /" \
   window_edges hit_retire tick_wrap
 mutant close_early due_lane_entries.sv \
-  "s/close_limit   <= time_previous - /close_limit   <= time_previous + 24'd1 - /" \
+  "s/close_limit   <= time_previous - /close_limit   <= time_previous + 32'd1 - /" \
   window_edges hit_retire tick_wrap
 mutant no_near_check due_lane_entries.sv \
   "s/closed\[i\] <= closed\[i\] | (near\[i\] \& limit_equal\[i\]);/closed[i] <= closed[i];/" \
@@ -73,7 +73,7 @@ mutant record_before_missing due_lane_entries.sv \
   "s/assign record_valid   = retire_busy \& (missing_sent | ~missing_needed);/assign record_valid   = retire_busy;/" \
   classes random
 mutant on_time_edge due_lane_matcher.sv \
-  "s/{2'b00, window_max_q} - 24'd1;/{2'b00, window_max_q};/" \
+  "s/{10'd0, window_max_q} - 32'd1;/{10'd0, window_max_q};/" \
   window_edges
 mutant no_descriptor_buffer due_lane_entries.sv \
   "s/ \& ~alloc_blocked_next;/;/" \
@@ -90,6 +90,18 @@ mutant no_multiple_hit due_lane_matcher.sv \
 mutant one_header_in_two due_lane_matcher.sv \
   "s/      s1_valid <= hdr_valid;/      s1_valid <= hdr_valid \& ~s1_valid;/" \
   sustained
+mutant near_kept_at_jump due_lane_entries.sv \
+  "s/ \& ~time_jump;/;/" \
+  jump_back
+mutant no_end_check due_lane_window.sv \
+  "s/assign past_end       = ~end_distance\[31\];/assign past_end       = 1'b0;/" \
+  jump_ahead jump_edge
+mutant credit_past_end due_lane_window.sv \
+  "s/ \& ~hit_multiple \& ~past_end;/ \& ~hit_multiple;/" \
+  jump_ahead jump_edge
+mutant sweep_24_bits due_lane_entries.sv \
+  "s/assign check_closed   = check_distance\[31\]/assign check_closed   = check_distance[23]/" \
+  jump_far
 
 echo "$survivors mutants survived or failed to build"
 [ "$survivors" -eq 0 ]

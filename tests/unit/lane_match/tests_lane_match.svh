@@ -732,6 +732,167 @@ task automatic test_sustained();
   end
 endtask
 
+longint jump_cycle;
+
+// Move the tick count by a signed amount, as a load of TICK does
+task automatic jump_ticks(input logic [31:0] amount);
+  $display("tick count jumps by %0d from %0d", $signed(amount), tick);
+  tick = tick + amount;
+  jump_cycle = cycle + 1;
+endtask
+
+// Step until the given sections have retired, at most a number of cycles after the jump
+task automatic wait_retired(input int ids [$], input int limit);
+  bit pending;
+
+  forever begin
+    pending = 0;
+    foreach (ids[k]) begin
+      pending |= !sections[ids[k]].record_seen;
+    end
+    if (!pending || cycle - jump_cycle > limit) begin
+      break;
+    end
+    step();
+  end
+  if (pending) begin
+    fail($sformatf("sections not retired %0d cycles after the jump", cycle - jump_cycle));
+  end else begin
+    $display("sections retired by %0d cycles after the jump", cycle - jump_cycle);
+  end
+endtask
+
+// A jump of 2^22 ahead 100 ticks before the symbol tick, headers following at once
+task automatic test_jump_ahead();
+  logic [31:0] base;
+  int first;
+  int second;
+  int after;
+
+  set_window(0, 500, 200);
+  base   = tick + 32'd1000;
+  first  = new_section(make_key(14, 1, 2, 3, 1), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  second = new_section(make_key(14, 1, 2, 3, 2), 0, 10, base + 10, 8'd4, 4'd0, 1'b0);
+  allocate(first);
+  allocate(second);
+  wait_matchable(second);
+
+  wait_arrival(base - 100);
+  jump_ticks(32'd1 << 22);
+  $display("header of the second section in the cycle of the jump");
+  stage_section_header(second);
+  step();
+  $display("header of the first section in the cycle after it");
+  stage_section_header(first);
+  step();
+  send_prbs(2);
+  wait_retired('{first, second}, 2 * MATCH_ENTRIES + 30);
+
+  $display("a section issued after the jump");
+  after = new_section(make_key(14, 1, 2, 3, 3), 0, 10, tick + 32'd300, 8'd4, 4'd0, 1'b0);
+  allocate(after);
+  send_section(after, sections[after].symbol + 100, 1);
+
+  drain(20000);
+  expect_predicted('{UNMATCHED, UNMATCHED, ON_TIME});
+  if (!sections[first].missing_seen || !sections[second].missing_seen || sections[after].missing_seen) begin
+    fail("missing verdicts on the wrong sections");
+  end
+endtask
+
+// A jump of 2^23 + 1,000 ahead with the entry's end 900 ticks away
+task automatic test_jump_far();
+  logic [31:0] base;
+  int stale;
+
+  set_window(0, 1000, 500);
+  base  = tick + 32'd2000;
+  stale = new_section(make_key(15, 2, 3, 4, 5), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  allocate(stale);
+  wait_matchable(stale);
+
+  wait_arrival(base + 600);
+  jump_ticks((32'd1 << 23) + 32'd1000);
+  wait_retired('{stale}, 2 * MATCH_ENTRIES + 30);
+  wait_cycles(100);
+  $display("header of the section after its retirement");
+  stage_section_header(stale);
+  step();
+  send_prbs(1);
+
+  drain(20000);
+  expect_predicted('{UNMATCHED});
+  if (!sections[stale].missing_seen || sections[stale].prbs != 0) begin
+    fail("the stale section was credited or not missing");
+  end
+endtask
+
+// A jump back while entries are near their end: each keeps its window
+task automatic test_jump_back();
+  logic [31:0] base;
+  int near_a;
+  int near_b;
+  int far;
+
+  set_window(100, 200, 50);
+  base   = tick + 32'd500;
+  near_a = new_section(make_key(16, 0, 1, 2, 1), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  near_b = new_section(make_key(16, 0, 1, 2, 2), 0, 10, base + 2, 8'd4, 4'd0, 1'b0);
+  far    = new_section(make_key(16, 0, 1, 2, 3), 0, 10, base + 300, 8'd4, 4'd0, 1'b0);
+  allocate(near_a);
+  allocate(near_b);
+  allocate(far);
+  wait_matchable(far);
+
+  // Jump back so that the first close limit after it has the low bits of the
+  // first entry's symbol tick
+  wait_arrival(base + 245);
+  if (dut.u_entries.near[sections[near_a].index] !== 1'b1
+      && dut.u_entries.near[sections[near_b].index] !== 1'b1) begin
+    fail("no entry near its end at the jump");
+  end
+  jump_ticks(-32'sd1020);
+
+  send_section(near_a, base + 150, 1);
+  send_section(near_b, base + 2 + 250, 1);
+  send_section(far, base + 300 + 60, 1);
+  wait_arrival(base + 300 + 251);
+  stage_section_header(far);
+  step();
+  send_prbs(0);
+
+  drain(20000);
+  expect_predicted('{ON_TIME, LATE, EARLY, UNMATCHED});
+  if (class_count[MISSING] != 0) begin
+    fail("a section kept through the jump was missing");
+  end
+endtask
+
+// A jump ahead to an entry's end: the entry still ends exactly there
+task automatic test_jump_edge();
+  logic [31:0] base;
+  int edge_id;
+
+  set_window(100, 200, 50);
+  base    = tick + 32'd600;
+  edge_id = new_section(make_key(17, 3, 2, 1, 0), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  allocate(edge_id);
+  wait_matchable(edge_id);
+
+  wait_arrival(base - 300);
+  jump_ticks(32'd549);
+  $display("headers at the end and a tick after it, from the cycle of the jump");
+  wait_arrival(base + 250);
+  stage_section_header(edge_id);
+  step();
+  stage_section_header(edge_id);
+  step();
+  send_prbs(1);
+
+  drain(20000);
+  expect_predicted('{LATE, UNMATCHED});
+endtask
+
 task automatic run_test();
   case (test_name)
     "classes":      test_classes();
@@ -745,6 +906,10 @@ task automatic run_test();
     "late_alloc":   test_late_alloc();
     "random":       test_random();
     "sustained":    test_sustained();
+    "jump_ahead":   test_jump_ahead();
+    "jump_far":     test_jump_far();
+    "jump_back":    test_jump_back();
+    "jump_edge":    test_jump_edge();
     default:        fail({"unknown test ", test_name});
   endcase
 endtask

@@ -19,6 +19,7 @@ module tb_schedule_reader;
   logic [7:0][21:0] advance = '0;
   logic             swap_request = 1'b0;
   logic [7:0]       lane_active = 8'b1101_1111;
+  logic [7:0]       lane_room = 8'hFF;
   logic [7:0]       section_valid;
   logic [63:0]      section_first;
   logic [63:0]      section_second;
@@ -55,6 +56,7 @@ module tb_schedule_reader;
   } sent_t;
 
   sent_t            sent [$];
+  sent_t            markers [$];
 
   always #0.4069 clk = ~clk;
 
@@ -82,19 +84,18 @@ module tb_schedule_reader;
   );
 
   // Answer each section three cycles after it is sent, like a lane port
+  logic [2:0][7:0] answer_delay = '0;
+
   always @(posedge clk) begin
+    answer_delay <= {answer_delay[1:0], section_valid};
+    section_done <= answer_delay[2];
     for (int lane = 0; lane < 8; lane++) begin
       if (section_valid[lane]) begin
-        sent.push_back('{tick, 3'(lane), section_first, section_second});
-        fork
-          automatic int answered = lane;
-          begin
-            repeat (3) @(posedge clk);
-            section_done[answered] <= 1'b1;
-            @(posedge clk);
-            section_done[answered] <= 1'b0;
-          end
-        join_none
+        if (section_first[63]) begin
+          markers.push_back('{tick, 3'(lane), section_first, section_second});
+        end else begin
+          sent.push_back('{tick, 3'(lane), section_first, section_second});
+        end
       end
     end
   end
@@ -162,10 +163,11 @@ module tb_schedule_reader;
     if (entry.first[31:0] !== symbol_tick) begin
       fail($sformatf("section %0d symbol tick %0d, expected %0d", number, entry.first[31:0], symbol_tick));
     end
-    // A section whose send tick a moved origin left behind goes at once
+    // A section whose send tick a moved origin or a full lane left behind goes
+    // within two sends of that lane, about 30 cycles
     if (send_tick - earliest > 32'h8000_0000) begin
       send_tick = earliest;
-      late_bound = 32'd20;
+      late_bound = 32'd30;
     end
     if (entry.tick - send_tick > late_bound) begin
       fail($sformatf("section %0d sent at %0d for a send tick of %0d", number, entry.tick, send_tick));
@@ -267,6 +269,14 @@ module tb_schedule_reader;
     while (tick != moved + 32'd6000) begin
       @(negedge clk);
     end
+    if (markers.size() != 7) begin
+      fail($sformatf("%0d markers after the move, not one for each of the 7 active lanes", markers.size()));
+    end
+    foreach (markers[i]) begin
+      if (!lane_active[markers[i].lane] || markers[i].tick - moved > 32'd10 || markers[i].second !== {1'b1, 63'd0}) begin
+        fail($sformatf("marker %0d to lane %0d at %0d", i, markers[i].lane, markers[i].tick));
+      end
+    end
     check_sent(first_count, moved, 0, 8'd43, 100, 0, 6, 9, moved);
     check_sent(first_count + 1, moved, 0, 8'd43, 2000, 2, 0, 10);
     check_sent(first_count + 2, moved + PERIOD, 3, 8'd43, 100, 0, 6, 9);
@@ -283,6 +293,39 @@ module tb_schedule_reader;
     if (running !== 1'b0) begin
       fail("reader still running");
     end
+
+    $display("a lane with no room holds up only its own sections");
+    write_section(1, 0, 1000, 0, 0, 20);
+    write_section(1, 1, 1000, 0, 0, 21);
+    write_section(1, 2, 1100, 0, 1, 22);
+    list_length1 = 9'd3;
+    swap_request = 1'b1;
+    @(negedge clk);
+    swap_request = 1'b0;
+    lane_room[0] = 1'b0;
+    first_count = sent.size();
+    frame_load = 1'b1;
+    load_value = {24'd12288000 - 24'd3000, 8'd50};
+    @(negedge clk);
+    frame_load = 1'b0;
+    sched_enable = 1'b1;
+    while (frame_position != 24'd0) begin
+      @(negedge clk);
+    end
+    boundary = tick;
+    while (tick != boundary + 32'd1100) begin
+      @(negedge clk);
+    end
+    if (sent.size() != first_count + 1) begin
+      fail($sformatf("%0d sections sent while lane 0 has no room, not lane 1's alone", sent.size() - first_count));
+    end
+    check_sent(first_count, boundary, 0, 8'd51, 1100, 0, 1, 22);
+    lane_room[0] = 1'b1;
+    repeat (40) @(negedge clk);
+    check_sent(first_count + 1, boundary, 0, 8'd51, 1000, 0, 0, 20, boundary + 32'd1100);
+    check_sent(first_count + 2, boundary, 0, 8'd51, 1000, 0, 0, 21, boundary + 32'd1100);
+    sched_enable = 1'b0;
+    repeat (20) @(negedge clk);
 
     $display("%0d sections sent", sent.size());
     if (errors == 0) begin
