@@ -11,6 +11,26 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/clocks.tcl
 
+# Take the wide rule off the tree's short root nets
+# Each receive clock's root net runs about 7 um from its buffer in the south
+# margin to its lane's pin, through the rows of hold cells on the receive
+# ports, where its double spacing took the last M2 and M5 tracks of a
+# gcell. The rule guards long clock wires, which these are not.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set narrowed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] < 20 * $dbu} {
+    $net setNonDefaultRule NULL
+    incr narrowed
+  }
+}
+puts "route: wide rule taken off $narrowed clock nets shorter than 20 um"
+
 # Route on M2 to M7 with the reserve that the timing setup keeps
 tee -file $reports/congestion_first.rpt { global_route -verbose }
 
@@ -25,7 +45,7 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0
 detailed_placement
 check_placement -verbose
-tee -file $reports/congestion.rpt { global_route -end_incremental -congestion_report_file $reports/congestion_edges.rpt -verbose }
+tee -file $reports/congestion.rpt [list global_route -end_incremental -congestion_report_file $reports/congestion_edges.rpt -verbose]
 
 # Read the overflow from a congestion report
 # The last congestion table ends with the total over all layers.
@@ -45,7 +65,7 @@ set total [overflow $reports/congestion.rpt]
 # the hold buffers that it packs beside the descriptor SRAMs' pins. A full
 # pass spreads the other nets too.
 if {$total > 0} {
-  tee -file $reports/congestion.rpt { global_route -congestion_report_file $reports/congestion_edges.rpt -verbose }
+  tee -file $reports/congestion.rpt [list global_route -congestion_report_file $reports/congestion_edges.rpt -verbose]
   set total [overflow $reports/congestion.rpt]
 }
 
@@ -56,7 +76,7 @@ if {$total > 0} {
 # router's check after detailed routing judges the result.
 if {$total > 0} {
   set_global_routing_layer_adjustment M4 0.0
-  tee -file $reports/congestion.rpt { global_route -congestion_report_file $reports/congestion_edges.rpt -verbose }
+  tee -file $reports/congestion.rpt [list global_route -congestion_report_file $reports/congestion_edges.rpt -verbose]
   set total [overflow $reports/congestion.rpt]
 }
 

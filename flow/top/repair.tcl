@@ -26,6 +26,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Strengthen the leaves that drive a lane's scan_en pin
+# The pin carries the root of the lane's own scan_en tree, which a leaf
+# buffer sized for flops drove 4 ps over the lane's slew limit.
+foreach inst [$block getInsts] {
+  if {![regexp {^scan_enable_0_[0-9]+(_buffer)?$} [$inst getName]]} continue
+  set drives_lane 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_lane 1
+    }
+  }
+  if {$drives_lane} {
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster BUFx8_ASAP7_75t_R]
+    $inst setDoNotTouch 1
+  }
+}
+
 # Buffer every port that switches
 # buffer_ports leaves out the clocks, whose ports get the roots of their
 # trees, and scan_mode, which case analysis holds, so scan_mode's buffer is
