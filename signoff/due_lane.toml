@@ -59,8 +59,8 @@ reason = "lockup latches where a scan chain changes clock and at the end of each
 
 [[allow]]
 what = "unread_input"
-names = ["sched_data[61]", "sched_data[62]", "sched_data[63]"]
-reason = "reserved bits of the second schedule beat, always zero, kept so that both beats have the top's 64-bit width"
+names = ["sched_data[61]", "sched_data[62]"]
+reason = "reserved bits of the schedule beats, always zero, kept so that both beats have the top's 64-bit width; bit 63 marks a marker"
 
 # The testbench holds the block's SRAMs around the lane
 [[macro]]

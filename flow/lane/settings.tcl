@@ -58,7 +58,10 @@ set scan_enable_port scan_en
 set scan_mode_port scan_mode
 set scan_in_port scan_in
 set scan_out_port scan_out
-set synchronizer_patterns {*.stage\[*\]$* *.sync\[*\]$*}
+# The database keeps the brackets of instance names escaped, so the escaped
+# form is matched as well as the plain one. Each pattern stands in braces, as
+# a bare list element would lose its backslashes.
+set synchronizer_patterns [list {*.stage\[*\]$*} {*.sync\[*\]$*} {*.stage\\\[*\\\]$*} {*.sync\\\[*\\\]$*}]
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_column_width 4.0
 

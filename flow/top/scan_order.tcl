@@ -8,7 +8,10 @@
 set scan_order_chains {4 5}
 set scan_order_scene FF
 set scan_order_band 10.0
-set scan_order_synchronizers {*.stage\[*\]$* *.sync\[*\]$*}
+# The database keeps the brackets of instance names escaped, so the escaped
+# form is matched as well as the plain one. Each pattern stands in braces, as
+# a bare list element would lose its backslashes.
+set scan_order_synchronizers [list {*.stage\[*\]$*} {*.sync\[*\]$*} {*.stage\\\[*\\\]$*} {*.sync\\\[*\\\]$*}]
 
 # Find the next chain element after a net, through buffers
 # The answer is a list of the scan inputs, lockup latch inputs and scan_out

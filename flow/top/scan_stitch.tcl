@@ -4,7 +4,10 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set lockup_cell DLLx1_ASAP7_75t_R
-set synchronizer_patterns {*.stage\[*\]$* *.sync\[*\]$*}
+# The database keeps the brackets of instance names escaped, so the escaped
+# form is matched as well as the plain one. Each pattern stands in braces, as
+# a bare list element would lose its backslashes.
+set synchronizer_patterns [list {*.stage\[*\]$*} {*.sync\[*\]$*} {*.stage\\\[*\\\]$*} {*.sync\\\[*\\\]$*}]
 set scan_column_width 8.0
 set top_chains {4 5}
 
