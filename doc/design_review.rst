@@ -34,7 +34,7 @@ First review
        the pipeline, a hit that wins over a retirement, and reuse only after
        the receive record is written.
      - ``verdicts``: headers at the window end, at the end of the grace and
-       one tick later, a 273-PRB section across its window close, reuse with
+       one tick later, a 255-PRB section across its window close, reuse with
        the table full, each checked in the verdict counters and the receive
        records; unit bench of the match path
    * - R2
@@ -50,8 +50,9 @@ First review
        already handed over sections of the next frame, so two entries with
        one key could meet in a table.
      - serious
-     - The swap takes effect when the reader wraps to the head of its list,
-       and a status bit shows the active half.
+     - The swap takes effect when the reader's walk of each lane wraps to
+       the head of its list, and a status bit shows the active half once
+       every walk has taken it.
      - ``schedule``: a swap at the largest advance, no section of the old
        half after it, no key allocated twice
    * - R4
@@ -201,14 +202,22 @@ and is fixed in the design as the document Interface now specifies.
      - A lane with a short advance held up the shared schedule reader, so
        the other lanes issued late.
      - serious
-     - The schedule is ordered by issue time, and the reader sends each
-       section a short lead (``SCHED_LEAD``) ahead of its issue tick, which
-       the lane waits for.
-     - ``schedule``: advances from 300 to 1,140 ticks, lane 0 with four
-       sections a symbol that fill its queue, lane 7 with two and lane 3 with
-       one a tick after lane 0's four. Every C-plane message must start
-       within 40 ticks of its issue tick, or of the message before it on its
-       lane, and no section is skipped.
+     - The schedule is ordered by issue time, and the reader keeps one walk
+       of the list for each lane. A walk sends its lane's sections a short
+       lead (``SCHED_LEAD``) ahead of their issue ticks, the lane waits for
+       the issue tick, and a lane that holds four sections delays only its
+       own walk.
+     - ``schedule``, which fails on the single walk of release 1.2 and
+       passes on the walks: advances from 300 to 1,140 ticks, lane 0 with five sections a symbol,
+       one more than it holds, on symbols 700 ticks apart with a
+       ``SCHED_LEAD`` of 500, lane 7 with two and lane 3 with one a tick
+       after lane 0's five. Then lane 4 takes twelve sections of one issue
+       tick with one of lane 5 40 ticks later, and after that lane 4's MAC
+       holds ``tready`` low while lane 5 takes every fourth section of a
+       list 50 ticks apart. Every C-plane message of a lane that is not held
+       up must start within 40 ticks of its issue tick, or of the message
+       before it on its lane, and no section of such a lane is skipped or
+       finds its table full.
    * - S3
      - A stopped lane missed resets because its clock gate stayed closed.
      - serious

@@ -530,7 +530,8 @@ whose issue would come before that boundary get no section. The block takes
 agree.
 
 A lane issues a held section when the tick count reaches its issue tick and
-the transmit FIFO has room for its message. A section that the lane has not
+its message builder is free. The builder holds one message while it waits for
+room in the transmit FIFO. A section that the lane has not
 issued 1,024 ticks after its issue tick, because it reached the lane late or
 waited behind the lane's other sections or for room in the transmit FIFO, is
 not issued and is counted in ``SKIPPED``. A section that finds the match

@@ -227,9 +227,8 @@ C-plane generator
 
 The generator takes sections from the schedule reader as two beats each and
 holds them in a queue. When the tick count reaches a held section's issue
-tick and the transmit FIFO has room for its message, the
-generator allocates a match entry, writes the section's descriptor to the top
-and builds the C-plane message. A message enters the transmit FIFO
+tick and the message builder is free, the generator allocates a match entry,
+writes the section's descriptor to the top and builds the C-plane message. A message enters the transmit FIFO
 (16 words, asynchronous, towards ``tx_clk``) and is started towards the MAC
 only when all its words are in the FIFO. The entry becomes matchable when the
 top reports the descriptor write done. The rules for sections that are not
