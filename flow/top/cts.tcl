@@ -187,12 +187,12 @@ foreach gate [list $capture_gate $bank_gate] {
   pad_branch [regsub {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] {\1}]_gate [list $clock_pin] [list $clock_pin] core_clk $tap_target
 }
 
-# The top region's tree reads 18 to 38 ps later on the global route than on
-# the extracted routed wires, so its registers are aimed 10 ps later here,
-# one delay buffer more at its tap. Aimed at the target itself, its earliest
-# register came to 425 ps at SS on the routed wires, under the budget's
-# window; aimed 20 ps later, the tap took two buffers more.
-set top_route_offset 10.0
+# The top region's registers are aimed at the target itself. Aimed 10 ps
+# later, as when its tree read 18 to 38 ps later on the global route than
+# on the routed wires, they spread from 454 to 520 ps at SS on the routed
+# wires of the repaired RTL, at the budget window's end; with less logic
+# aimed at the target itself, the earliest had come to 425 ps, under it.
+set top_route_offset 0.0
 pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk [expr {$register_target + $top_route_offset}]
 # The bank regions are padded below their gates, so that their SRAM branches
 # keep their own time. Their wide trees read about 30 ps later on the global
@@ -201,9 +201,10 @@ pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] co
 # than that: the lanes' descriptor writes and verdicts and the top's own
 # registers launch into it, and every picosecond that it came later cost
 # hold cells on those paths, which hold repair times on these estimates.
-# The capture region keeps 30 ps, because the crossbar's select paths from
-# the top's registers into it have little setup slack.
-set bank_route_offsets {capture 30.0 bank 15.0}
+# The capture region keeps 20 ps, because the crossbar's select paths from
+# the top's registers into it have little setup slack. With 30 ps its routed
+# registers spread from 476 to 526 ps at SS, past the budget's window.
+set bank_route_offsets {capture 20.0 bank 15.0}
 foreach {region gate_name} {capture capture_gate bank bank_gate} {
   set register_loads {}
   foreach iterm [[[[cell u_clock_root.u_$gate_name.u_icg] findITerm GCLK] getNet] getITerms] {

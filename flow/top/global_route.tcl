@@ -11,11 +11,12 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/timing.tcl
 source [file dirname [info script]]/clocks.tcl
 
-# Take the wide rule off the tree's short root nets
+# Take the wide rule off the short clock nets into a lane's pin
 # Each receive clock's root net runs about 7 um from its buffer in the south
 # margin to its lane's pin, through the rows of hold cells on the receive
 # ports, where its double spacing took the last M2 and M5 tracks of a
-# gcell. The rule guards long clock wires, which these are not.
+# gcell. The rule guards long clock wires, which these are not. Leaf nets
+# keep it: without it the regions' arrivals came 10 to 30 ps later.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set narrowed 0
@@ -24,12 +25,21 @@ foreach net [$block getNets] {
     continue
   }
   set box [$net getTermBBox]
-  if {[$box dx] + [$box dy] < 20 * $dbu} {
+  if {[$box dx] + [$box dy] >= 20 * $dbu} {
+    continue
+  }
+  set into_lane 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set into_lane 1
+    }
+  }
+  if {$into_lane} {
     $net setNonDefaultRule NULL
     incr narrowed
   }
 }
-puts "route: wide rule taken off $narrowed clock nets shorter than 20 um"
+puts "route: wide rule taken off $narrowed clock nets shorter than 20 um into a lane's pin"
 
 # Route on M2 to M7 with the reserve that the timing setup keeps
 tee -file $reports/congestion_first.rpt { global_route -verbose }

@@ -131,6 +131,21 @@ foreach {side first last} {west 0 3 east 4 7} {
   }
 }
 
+# Route the trunk to the lane gates at double width and spacing
+# Each of its wires runs 29 to 118 um through the strip. At single width,
+# with the repaired RTL's busier strip, the gates came 5 to 10 ps later than
+# the table of the specification's section Clock tree budget, up to 155 ps
+# at FF, past its window.
+create_ndr -name trunk_wide -width *2 -spacing *2
+foreach net_name [list clock_trunk_root_net clock_trunk_centre_west_net clock_trunk_centre_east_net \
+    clock_trunk_lane0_lane3_net clock_trunk_lane4_lane7_net clock_trunk_lane0_lane1_net \
+    clock_trunk_lane2_lane3_net clock_trunk_lane4_lane5_net clock_trunk_lane6_lane7_net] {
+  if {[$::block findNet $net_name] eq "NULL"} {
+    error "trunk: no net $net_name to route wide"
+  }
+  assign_ndr -ndr trunk_wide -net $net_name
+}
+
 # Tap the trunk at the centre for the two bank regions and the top's own registers
 foreach {name gate} [list capture $capture_gate banks $bank_gate] {
   lassign [pin_xy [$gate findITerm CLK]] x y
