@@ -42,6 +42,14 @@ sources.VDD = [
   ["M9", 24.840, 223.000],
   ["M9", 24.840, 227.000],
   ["M9", 24.840, 231.000],
+  ["M9", 33.480, 269.000],
+  ["M9", 33.480, 273.000],
+  ["M9", 33.480, 277.000],
+  ["M9", 33.480, 281.000],
+  ["M9", 24.840, 269.000],
+  ["M9", 24.840, 273.000],
+  ["M9", 24.840, 277.000],
+  ["M9", 24.840, 281.000],
   ["M9", 76.680, 19.000],
   ["M9", 76.680, 23.000],
   ["M9", 76.680, 27.000],
@@ -82,6 +90,14 @@ sources.VDD = [
   ["M9", 68.040, 223.000],
   ["M9", 68.040, 227.000],
   ["M9", 68.040, 231.000],
+  ["M9", 76.680, 269.000],
+  ["M9", 76.680, 273.000],
+  ["M9", 76.680, 277.000],
+  ["M9", 76.680, 281.000],
+  ["M9", 68.040, 269.000],
+  ["M9", 68.040, 273.000],
+  ["M9", 68.040, 277.000],
+  ["M9", 68.040, 281.000],
   ["M9", 128.520, 19.000],
   ["M9", 128.520, 23.000],
   ["M9", 128.520, 27.000],
@@ -122,6 +138,14 @@ sources.VDD = [
   ["M9", 119.880, 223.000],
   ["M9", 119.880, 227.000],
   ["M9", 119.880, 231.000],
+  ["M9", 128.520, 269.000],
+  ["M9", 128.520, 273.000],
+  ["M9", 128.520, 277.000],
+  ["M9", 128.520, 281.000],
+  ["M9", 119.880, 269.000],
+  ["M9", 119.880, 273.000],
+  ["M9", 119.880, 277.000],
+  ["M9", 119.880, 281.000],
   ["M9", 180.360, 19.000],
   ["M9", 180.360, 23.000],
   ["M9", 180.360, 27.000],
@@ -162,6 +186,14 @@ sources.VDD = [
   ["M9", 171.720, 223.000],
   ["M9", 171.720, 227.000],
   ["M9", 171.720, 231.000],
+  ["M9", 180.360, 269.000],
+  ["M9", 180.360, 273.000],
+  ["M9", 180.360, 277.000],
+  ["M9", 180.360, 281.000],
+  ["M9", 171.720, 269.000],
+  ["M9", 171.720, 273.000],
+  ["M9", 171.720, 277.000],
+  ["M9", 171.720, 281.000],
   ["M9", 232.200, 19.000],
   ["M9", 232.200, 23.000],
   ["M9", 232.200, 27.000],
@@ -202,6 +234,14 @@ sources.VDD = [
   ["M9", 223.560, 223.000],
   ["M9", 223.560, 227.000],
   ["M9", 223.560, 231.000],
+  ["M9", 232.200, 269.000],
+  ["M9", 232.200, 273.000],
+  ["M9", 232.200, 277.000],
+  ["M9", 232.200, 281.000],
+  ["M9", 223.560, 269.000],
+  ["M9", 223.560, 273.000],
+  ["M9", 223.560, 277.000],
+  ["M9", 223.560, 281.000],
   ["M9", 275.400, 19.000],
   ["M9", 275.400, 23.000],
   ["M9", 275.400, 27.000],
@@ -242,6 +282,14 @@ sources.VDD = [
   ["M9", 266.760, 223.000],
   ["M9", 266.760, 227.000],
   ["M9", 266.760, 231.000],
+  ["M9", 275.400, 269.000],
+  ["M9", 275.400, 273.000],
+  ["M9", 275.400, 277.000],
+  ["M9", 275.400, 281.000],
+  ["M9", 266.760, 269.000],
+  ["M9", 266.760, 273.000],
+  ["M9", 266.760, 277.000],
+  ["M9", 266.760, 281.000],
   ["M9", 327.240, 19.000],
   ["M9", 327.240, 23.000],
   ["M9", 327.240, 27.000],
@@ -282,6 +330,14 @@ sources.VDD = [
   ["M9", 318.600, 223.000],
   ["M9", 318.600, 227.000],
   ["M9", 318.600, 231.000],
+  ["M9", 327.240, 269.000],
+  ["M9", 327.240, 273.000],
+  ["M9", 327.240, 277.000],
+  ["M9", 327.240, 281.000],
+  ["M9", 318.600, 269.000],
+  ["M9", 318.600, 273.000],
+  ["M9", 318.600, 277.000],
+  ["M9", 318.600, 281.000],
   ["M9", 379.080, 19.000],
   ["M9", 379.080, 23.000],
   ["M9", 379.080, 27.000],
@@ -322,6 +378,14 @@ sources.VDD = [
   ["M9", 370.440, 223.000],
   ["M9", 370.440, 227.000],
   ["M9", 370.440, 231.000],
+  ["M9", 379.080, 269.000],
+  ["M9", 379.080, 273.000],
+  ["M9", 379.080, 277.000],
+  ["M9", 379.080, 281.000],
+  ["M9", 370.440, 269.000],
+  ["M9", 370.440, 273.000],
+  ["M9", 370.440, 277.000],
+  ["M9", 370.440, 281.000],
   ["M9", 430.920, 19.000],
   ["M9", 430.920, 23.000],
   ["M9", 430.920, 27.000],
@@ -361,7 +425,15 @@ sources.VDD = [
   ["M9", 422.280, 219.000],
   ["M9", 422.280, 223.000],
   ["M9", 422.280, 227.000],
-  ["M9", 422.280, 231.000]
+  ["M9", 422.280, 231.000],
+  ["M9", 430.920, 269.000],
+  ["M9", 430.920, 273.000],
+  ["M9", 430.920, 277.000],
+  ["M9", 430.920, 281.000],
+  ["M9", 422.280, 269.000],
+  ["M9", 422.280, 273.000],
+  ["M9", 422.280, 277.000],
+  ["M9", 422.280, 281.000]
 ]
 sources.VSS = [
   ["M9", 55.080, 44.000],
@@ -703,5 +775,45 @@ sources.VSS = [
   ["M9", 392.040, 244.000],
   ["M9", 392.040, 248.000],
   ["M9", 392.040, 252.000],
-  ["M9", 392.040, 256.000]
+  ["M9", 392.040, 256.000],
+  ["M9", 452.520, 44.000],
+  ["M9", 452.520, 48.000],
+  ["M9", 452.520, 52.000],
+  ["M9", 452.520, 56.000],
+  ["M9", 443.880, 44.000],
+  ["M9", 443.880, 48.000],
+  ["M9", 443.880, 52.000],
+  ["M9", 443.880, 56.000],
+  ["M9", 452.520, 94.000],
+  ["M9", 452.520, 98.000],
+  ["M9", 452.520, 102.000],
+  ["M9", 452.520, 106.000],
+  ["M9", 443.880, 94.000],
+  ["M9", 443.880, 98.000],
+  ["M9", 443.880, 102.000],
+  ["M9", 443.880, 106.000],
+  ["M9", 452.520, 144.000],
+  ["M9", 452.520, 148.000],
+  ["M9", 452.520, 152.000],
+  ["M9", 452.520, 156.000],
+  ["M9", 443.880, 144.000],
+  ["M9", 443.880, 148.000],
+  ["M9", 443.880, 152.000],
+  ["M9", 443.880, 156.000],
+  ["M9", 452.520, 194.000],
+  ["M9", 452.520, 198.000],
+  ["M9", 452.520, 202.000],
+  ["M9", 452.520, 206.000],
+  ["M9", 443.880, 194.000],
+  ["M9", 443.880, 198.000],
+  ["M9", 443.880, 202.000],
+  ["M9", 443.880, 206.000],
+  ["M9", 452.520, 244.000],
+  ["M9", 452.520, 248.000],
+  ["M9", 452.520, 252.000],
+  ["M9", 452.520, 256.000],
+  ["M9", 443.880, 244.000],
+  ["M9", 443.880, 248.000],
+  ["M9", 443.880, 252.000],
+  ["M9", 443.880, 256.000]
 ]
