@@ -56,13 +56,14 @@ from the routed database of its level.
 The file ``signoff/due_top.sources.toml`` holds the bump feed points that the
 drop analysis assumed (see Power).
 
-From release 1.2, ``make views`` takes the top's views from the ECO on
-release 1.1's routed top (``runs/eco_1_2.rst``). The ECO keeps the block's
-ports, pin shapes, pin order and outline, and moves no cell of release 1.1,
-so the LEF's pins and outline and the placement of the chip stand as they
-were. The netlist, DEF, SPEF, Liberty and GDS change. Software tells release
-1.2 from earlier releases by ``ID`` (``0x44554502``), which adds
-``LANE_COUNTER_CLEAR`` (document Interface, section Register map).
+Release 1.3 is laid out anew from RTL that holds release 1.2's register
+change and the repairs of the schedule reader, the match entries' times and
+the C-plane sequence ID (document Interface). Its lane is 49.68 x 197.64 um
+and its outline 464.400 x 289.440 um, so the pins keep their order and sides
+but move along the edges with the lanes, and every view changes. Software
+tells release 1.2 and later from earlier releases by ``ID``
+(``0x44554502``), which adds ``LANE_COUNTER_CLEAR`` (document Interface,
+section Register map).
 
 Outline and placement
 ---------------------

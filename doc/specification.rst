@@ -1119,75 +1119,6 @@ because the floorplan sizes the lane from the scan netlist's own cell area,
 times 1.08 and at 62%. The section Levels and names gives the sources of these counts. Coverage runs in CI from the
 freeze on.
 
-Release 1.2 change
-------------------
-
-Release 1.2 adds ``LANE_COUNTER_CLEAR``, which clears the verdict counters
-and last-verdict records of the lanes whose bits are set (document
-Interface, section Register map), and moves ``ID`` to ``0x44554502``. It is
-made as a functional ECO on release 1.1's routed top. The RTL and testbench
-of the freeze stay as they are, the change is a patch that make applies to a
-copy of them, and the lane is not changed.
-
-The patch adds an eight-bit pulse register to the register file. A write to
-``0x0034`` loads it with the write data, and it returns to 0 in the next
-cycle. Its enable is the write or a pulse still set, so synthesis puts it
-behind a local clock gate of its own on the root branch, beside the register
-file's other registers. Each verdict unit's clear register then takes
-``COUNTER_CLEAR`` or its lane's bit of the pulse, through the same two
-register stages as before, so a lane clear lands in the same cycle after the
-write as a clear of every lane. The read data's bits 0 and 1 (the new
-``ID``) and the error flag (``0x0034`` is now mapped) are the other changed
-registers.
-
-The cells and flops that the change needs follow from the patch, counted on
-the synthesized netlists of the patched and of the frozen RTL with the
-cone step of the ECO (``flow/eco/cones.py``). The step compares the next
-state and the clock gate enable of every one of the 8,324 registers of the
-frozen top, with random values on every register output and input port,
-and copies the cones of the registers that differ.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - From the patch
-     - Cells
-   * - flops added
-     - the pulse register, one bit a lane, each on a scan chain
-     - 8
-   * - clock gates added
-     - the pulse register's local gate
-     - 1
-   * - registers with a new next state
-     - eight verdict clear registers, read data bits 0 and 1, error flag
-     - 11 (no cell)
-   * - gates copied
-     - the cones of the 19 registers and of the gate's enable, as synthesis
-       built them: 58 for each read data bit, 26 for the error flag, 2 for
-       each clear register, 13 for each pulse bit and 15 for the enable, 127
-       once shared gates
-       are counted once
-     - 127
-   * - buffers and hold cells
-     - the eight pulse nets run from the register file in the centre to the
-       verdict units over the lanes, up to about 200 um; at most three
-       buffers each, and one hold cell for each new flop
-     - at most 32
-   * - gates removed
-     - the gates of the 11 registers' old cones that nothing else reads
-     - 37
-   * - clock buffers removed
-     - the 13 leaf buffers of release 1.1 that drive nothing
-     - 13
-
-The ECO's targets follow: at most 168 cells added (136 and 32), exactly 50
-removed, none of the start's cells moved, and at most 772 nets routed again.
-The nets are two for each added cell and one for each removed cell (386),
-and as many again for neighbouring nets that the router wires anew to clear
-spacing, which the count cannot foresee. The targets stand as goals in the
-ECO's sign-off configuration.
-
 Targets
 -------
 

@@ -88,8 +88,8 @@ except = [
   "u_registers.lane_counter_clear[7]$_DFFE_PP_",
 ]
 
-# Targets of the ECO, from the derivation in the specification's section
-# Release 1.2 change
+# Targets of the ECO, from the derivation in the record Release 1.2 ECO,
+# section Derivation of the targets
 [[goal]]
 figure = "cells_moved"
 max = 0
