@@ -8,6 +8,36 @@ and registers, and the test that now catches it or the reason that none
 can. The RTL is unchanged. The testbench gained four checks, the registers
 unit test a longer count, and the project four proofs.
 
+Release 1.3
+-----------
+
+The recording run of release 1.3 (commit ``9594a5a``, repaired RTL and
+testbench) drew again over the changed RTL::
+
+    due_lane: 26 of 30 caught (all), 19 of 20 (control); survivors 6, 16, 18, 20 and 106
+    due_top:  26 of 30 caught (all), 18 of 20 (control); survivors 10, 14, 19, 24, 95 and 111
+
+Most survivors are the same mutations as in the draws below under other
+numbers. Top mutant 10 changes the reset value of the lane registers'
+``answer_valid`` (mutant 9 below), 24 holds the capture gate's linger
+count, and 95 holds a lane's core reset out of its state register; ``make
+prove-mutants`` proves all three equivalent again on the repaired RTL
+(267, 88 and 62 s), once the two-copy jobs connect the lane port's marker
+input and compare its ``lane_room`` output, which the port gained. Lane
+survivors 6, 16, 18 and 106 and top survivors 14 and 19 are those below.
+
+Two are new and not yet answered by a test:
+
+- Lane 20 holds bit 29 of the entries' sweep distance at 1 in the near
+  check, so no entry is marked near its end and every entry is closed by
+  the sweep alone, up to about 36 cycles after its end. A header after the
+  end is still ``UNMATCHED``, since the window check judges it by its own
+  32-bit difference, so what changes is the cycle of the entry's
+  retirement, its ``MISSING`` verdict and its record. No run of the block
+  testbench times a retirement that closely.
+- Top 111 holds a bit of the parser's slot plan at 0 in its choice of the
+  first slot; it has not been analysed.
+
 Counts
 ------
 

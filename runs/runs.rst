@@ -422,6 +422,37 @@ only. The record of each run is named in the last column.
      - sign-off deck passed at both levels
      - SIGNOFF PASS due_lane (26 passed) and due_top_eco (29 passed)
      - ``eco_1_2.rst``
+   * - lane, repaired RTL (release 1.3), synthesis
+     - 9ecf002
+     - -47 (estimate)
+     -
+     -
+     -
+     -
+     - 27,584 cells, 9,532 registers, 4,776 um2
+     - ``release_1_3.rst``
+   * - top, repaired RTL, global route, development runs
+     - 7a02f78 to 9ecf002
+     - 0 (flow)
+     - 0
+     -
+     - 3 at first, 0 after the receive clocks' short root nets lost the
+       wide rule
+     -
+     - 96,491 um2, 73%
+     - ``release_1_3.rst``
+   * - both levels, release 1.3 recording run: ``make signoff`` on the
+       development build of its commit, sign-off with ``--record``, own
+       checks
+     - 9594a5a
+     - lane +10.8, top +8.6
+     - 0
+     - lane +7.0, top +10.0
+     - 0
+     - sign-off deck passed at both levels
+     - SIGNOFF PASS due_lane (27 passed) and due_top (29 passed); placed
+       30,728 a lane and 37,389 in the top
+     - ``release_1_3.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;

@@ -163,6 +163,7 @@ module lane_answer #(
   logic              gold_port_valid, mutant_port_valid;
   logic [31:0]       gold_port_data, mutant_port_data;
   logic              gold_beat_second, mutant_beat_second;
+  logic              gold_lane_room, mutant_lane_room;
   logic              gold_section_done, mutant_section_done;
   logic              mutant_idle_seen;
   logic              gold_active_seen, mutant_active_seen;
@@ -263,8 +264,10 @@ module lane_answer #(
     .response_valid   (gold_port_valid),
     .response_data    (gold_port_data),
     .section_valid    (section_valid),
+    .section_marker   (section_first[63]),
     .section_done     (gold_section_done),
     .beat_second      (gold_beat_second),
+    .lane_room        (gold_lane_room),
     .lane_idle_seen   (gold_idle_seen),
     .lane_active_seen (gold_active_seen),
     .cfg_clear        (gold_cfg_clear),
@@ -288,8 +291,10 @@ module lane_answer #(
     .response_valid   (mutant_port_valid),
     .response_data    (mutant_port_data),
     .section_valid    (section_valid),
+    .section_marker   (section_first[63]),
     .section_done     (mutant_section_done),
     .beat_second      (mutant_beat_second),
+    .lane_room        (mutant_lane_room),
     .lane_idle_seen   (mutant_idle_seen),
     .lane_active_seen (mutant_active_seen),
     .cfg_clear        (mutant_cfg_clear),
@@ -441,6 +446,7 @@ module lane_answer #(
     assert (gold_sched_data == mutant_sched_data);
     assert (gold_section_done == mutant_section_done);
     assert (gold_beat_second == mutant_beat_second);
+    assert (gold_lane_room == mutant_lane_room);
     assert (gold_idle_seen == mutant_idle_seen);
     assert (gold_active_seen == mutant_active_seen);
     assert (gold_cfg_clear == mutant_cfg_clear);

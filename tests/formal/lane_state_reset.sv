@@ -12,6 +12,7 @@ module lane_state_reset #(
   input  logic        rx_clk,
   input  logic        tx_clk,
   input  logic        lane_open,
+  input  logic        section_marker,
 
   // Host interface to the bridge, and the answers of every other target
   input  logic        host_request,
@@ -196,8 +197,10 @@ module lane_state_reset #(
     .response_valid   (),
     .response_data    (),
     .section_valid    (section_valid),
+    .section_marker   (section_marker),
     .section_done     (),
     .beat_second      (),
+    .lane_room        (),
     .lane_idle_seen   (lane_idle_seen),
     .lane_active_seen (lane_active_seen),
     .cfg_clear        (cfg_clear),
