@@ -34,7 +34,11 @@ Two are new and not yet answered by a test:
   end is still ``UNMATCHED``, since the window check judges it by its own
   32-bit difference, so what changes is the cycle of the entry's
   retirement, its ``MISSING`` verdict and its record. No run of the block
-  testbench times a retirement that closely.
+  testbench times a retirement that closely. The match unit tests do: a
+  like change, the near check's closing taken out (``no_near_check`` of
+  ``tests/unit/lane_match/mutants.sh``), fails their ``window_edges``,
+  ``hit_retire`` and ``random`` tests, but sign-off's draw runs the block
+  testbench alone.
 - Top 111 holds a bit of the parser's slot plan at 0 in its choice of the
   first slot; it has not been analysed.
 
