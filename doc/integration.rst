@@ -75,18 +75,18 @@ Outline and placement
      - Value
      - Run
    * - Outline
-     - 454.464 x 282.960 um
-     - LEF of ``make top-abstract``, layout of commit ``eb2908b``
+     - 464.400 x 289.440 um
+     - LEF of ``make top-abstract``, release run of release 1.3 at commit
+       ``f16d05e``
    * - Lane outline, eight times inside
-     - 48.60 x 191.16 um
-     - log of ``make top-floorplan``, layout of commit ``eb2908b``
+     - 49.68 x 197.64 um
+     - log of ``make top-floorplan``, the same run
    * - Placed logic instances, top and eight lanes (fill, decap and taps
        aside)
-     - 269,238, of which 34,102 in the top and 29,392 in each lane
-     - release run of release 1.1 at commit ``b50199f`` (its recording run
-       at ``0b8d103`` gave the same)
+     - 283,213, of which 37,389 in the top and 30,728 in each lane
+     - the same run (its recording run at ``9594a5a`` gave the same)
    * - Hold cells among them
-     - 3,093 in the top and 981 in each lane
+     - 3,105 in the top and 1,089 in each lane
      - ``make count-hold-cells`` in that run
 
 The LEF marks M1 to M9 and the threshold-voltage implant layers as obstructed

@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 is release 1.2's RTL (release 1.1's with ``LANE_COUNTER_CLEAR``)
-with four repairs, laid out once from synthesis at both levels. Release
+Release 1.3 is commit ``f16d05e``: release 1.2's RTL (release 1.1's with
+``LANE_COUNTER_CLEAR``) with four repairs, laid out once from synthesis at
+both levels, and the figures of its recording run in ``runs/signoff.csv``. Release
 1.2's ECO and its patches stay in ``flow/eco`` and ``eco/`` and run at commit
 ``e7aa473`` (``runs/eco_1_2.rst``); make and CI no longer build them.
 
@@ -156,6 +157,26 @@ must::
     flat timing: PASS top: setup and hold met at SS FF in func shift
     fourstate: PASS: 3 runs, no control output of due_top unknown after reset
 
+Release run
+-----------
+
+``make signoff THREADS=8 SIGNOFF_JOBS=13 RELEASE=1`` at commit ``f16d05e``,
+in a checkout whose build folder started empty, ran from 15:46 to 17:16 UTC
+(1 h 30 min) and ended with exit status 0. It built both levels from
+synthesis to GDS and their views, judged them by the release bars, which
+leave nothing open and compare every figure with the record (``record``:
+19 of 19 items at each level), and ran every project check with its
+bad-input case::
+
+    SIGNOFF PASS due_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS due_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It built the recording run's layout: the final DEF and netlist of each level
+have the same checksums (``d55d2bf0edd4`` and ``cb2f569f8ca9`` for the lane,
+``d1f644eea366`` and ``34d293765b6f`` for the top, the first 12 digits of
+each SHA-256), and the generated files that it rewrites (scan tables and
+the top's power sources) came out equal to the committed ones.
+
 Before and after
 ----------------
 
@@ -210,8 +231,8 @@ through an eight-way choice.
 Not checked
 -----------
 
-- The recording run used the development build of its commit. The release
-  run, from an empty build folder, is still to be made.
+- The recording run used the development build of its commit; the
+  release run, from an empty build folder, rebuilt the same layout.
 - The block testbench does not reach the window check's arm for a hit on
   an entry whose end has passed before the sweep closes it; the match unit
   tests do.

@@ -453,6 +453,17 @@ only. The record of each run is named in the last column.
      - SIGNOFF PASS due_lane (27 passed) and due_top (29 passed); placed
        30,728 a lane and 37,389 in the top
      - ``release_1_3.rst``
+   * - both levels, release 1.3 release run: ``make signoff RELEASE=1``
+       from an empty build folder
+     - f16d05e
+     - lane +10.8, top +8.6
+     - 0
+     - lane +7.0, top +10.0
+     - 0
+     - sign-off deck passed at both levels
+     - SIGNOFF PASS due_lane (28 passed) and due_top (30 passed), record
+       19 of 19 at each level; the recording run's DEF and netlists
+     - ``release_1_3.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
