@@ -141,3 +141,10 @@ the machine, passed every step in 1,102 s. The longest chain was the top's
 mutants and coverage (1,101 s), then the unit tests on the sources and the
 patched copy (650 s) and the benches of both levels and of the ECO
 (561 s).
+
+From release 1.3 (commit ``9107963`` on) CI drops the ECO's steps again. A
+clean clone of commit ``da72ddf``, run with an empty HOME, passed every
+step in 1,021 s; for the first four minutes the routed pictures were drawn
+beside it. The longest chain was the top's mutants and coverage (1,018 s),
+then the benches of both levels (393 s), the unit tests (269 s) and the
+lane's coverage (271 s).

@@ -236,4 +236,3 @@ Not checked
 - The block testbench does not reach the window check's arm for a hit on
   an entry whose end has passed before the sweep closes it; the match unit
   tests do.
-- CI has not been timed on release 1.3.
