@@ -193,8 +193,13 @@ table of ``MATCH_ENTRIES`` entries. Each entry has an XNOR for every key bit
 and a 40-input AND tree. At 16 entries the key drives 640 comparator inputs.
 To keep that fan-out short, the key register is copied once for each group of
 eight entries and placed beside its group, so each key bit drives eight
-inputs. In the next cycle the one-hot hit is encoded, the entry is
-read, and the PRB range and compression header are checked. The matcher
+inputs. In the same cycle each entry compares its symbol tick with the
+header's arrival tick less the window end, as a signed 32-bit difference, and
+an entry whose end the arrival has passed takes no part in the match. The
+entries' own closing, which leads to retirement, is made by a sweep that can
+lag a load of ``TICK`` by up to 2 x ``MATCH_ENTRIES`` cycles, so the match
+does not wait for it. In the next cycle the one-hot hit is encoded, the entry
+is read, and the PRB range and compression header are checked. The matcher
 takes one header every cycle.
 
 Window checker
@@ -662,6 +667,16 @@ um2 of cells, 1.08 times its scan netlist, and filled 58.3% of that core. The
 core is therefore sized at 5,173.1 x 1.08 / 0.62 um2 and drawn 47.52 x 190.08
 um, and the lane's outline is 48.60 x 191.16 um, which the routed lane fills
 to 61.7% (``make check-utilization`` at commit ``f7fffb5``).
+
+The repairs of release 1.3 grew the scan netlist to 5,471.1 um2, and the same
+rule drew a core of 48.60 x 196.56 um and an outline of 49.68 x 197.64 um
+(9,819 um2). That core is now frozen, so that the top's floorplan stands. The
+matcher's end check adds 106 um2 of scan-netlist cells, and the rule would
+now ask for 49.14 x 198.18 um, an outline over the goal of 9,880 um2.
+``make lane-floorplan`` prints the core that the rule asks for, keeps the
+frozen one and fails when the frozen core's estimate, the scan netlist's area
+times 1.08 over the core, is more than 2 points from 62%. At 5,577.5 um2 it
+is 63.1%.
 
 Floorplan freeze
 ~~~~~~~~~~~~~~~~

@@ -26,6 +26,16 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil(sqrt($core_area / $aspect) / ($site_width * 10)) * $site_width * 10}]
 set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
+puts [format "floorplan: the scan netlist asks for a core of %.2f x %.2f um" $core_width $core_height]
+
+# Keep a frozen core, if its estimated utilization stays within 2 points
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+  set estimate [expr {$area * $growth / ($core_width * $core_height)}]
+  puts [format "floorplan: frozen core of %.2f x %.2f um at an estimated %.1f%%" \
+    $core_width $core_height [expr {100 * $estimate}]]
+  fail_if {abs($estimate - $utilization) > 0.02} "the frozen core is more than 2 points from the target utilization"
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: scan netlist %.1f um2 with %d flops, core %.2f x %.2f um, die %.2f x %.2f um" \

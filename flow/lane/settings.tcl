@@ -11,6 +11,11 @@ set blocks {}
 set utilization 0.62
 set growth 1.08
 set aspect 4.04
+
+# Keep release 1.3's core, so that the top's floorplan stands
+# The matcher's end check added 106 um2 to the scan netlist, which the
+# formula above would turn into a lane over its outline goal of 9,880 um2.
+set frozen_core {48.60 196.56}
 set core_margin 0.54
 set keepouts {}
 

@@ -7,6 +7,8 @@ TOP_NETLIST ?= $(TOP_BUILD)/synth/due_top.v
 TOP_SDC ?= constraints/due_top.func.sdc
 LANE_LEF ?= build/lane/abstract/due_lane.lef
 LANE_LIB ?= build/lane/abstract/due_lane_SS.lib
+# Every stage reads the lane's view of each corner that it times, named after the SS one
+LANE_LIBS = $(foreach corner,SS TT FF,$(subst _SS.lib,_$(corner).lib,$(LANE_LIB)))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 TOP_FINAL := $(TOP_BUILD)/final/due_top
@@ -44,7 +46,7 @@ top-ir: $(TOP_BUILD)/reports/ir.rpt
 top-images: $(TOP_BUILD)/floorplan.png $(TOP_BUILD)/repair.png
 top-sources: signoff/due_top.sources.toml
 
-$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB)
+$(TOP_BUILD)/floorplan.odb: flow/top/floorplan.tcl $(TOP_SCRIPTS) $(TOP_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIBS)
 	@mkdir -p $(TOP_BUILD)
 	$(TOP_ENV) $(TOP_RUN) flow/top/floorplan.tcl > $(TOP_BUILD)/floorplan.log
 

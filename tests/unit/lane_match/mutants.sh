@@ -79,7 +79,7 @@ mutant no_descriptor_buffer due_lane_entries.sv \
   "s/ \& ~alloc_blocked_next;/;/" \
   desc_stall
 mutant matchable_before_done due_lane_entries.sv \
-  "s/assign matchable = live \& ~closed;/assign matchable = valid \& ~closed;/" \
+  "s/assign matchable = live \& ~closed \& ~ended;/assign matchable = valid \& ~closed \& ~ended;/" \
   desc_stall random
 mutant valid_count_missed due_lane_entries.sv \
   "s/ - 6'(record_done);/;/" \
@@ -93,12 +93,12 @@ mutant one_header_in_two due_lane_matcher.sv \
 mutant near_kept_at_jump due_lane_entries.sv \
   "s/ \& ~time_jump;/;/" \
   jump_back
-mutant no_end_check due_lane_window.sv \
-  "s/assign past_end       = ~end_distance\[31\];/assign past_end       = 1'b0;/" \
-  jump_ahead jump_edge
-mutant credit_past_end due_lane_window.sv \
-  "s/ \& ~hit_multiple \& ~past_end;/ \& ~hit_multiple;/" \
-  jump_ahead jump_edge
+mutant no_end_match due_lane_entries.sv \
+  "s/assign matchable = live \& ~closed \& ~ended;/assign matchable = live \& ~closed;/" \
+  jump_ahead jump_same_key
+mutant end_match_late due_lane_matcher.sv \
+  "s/s1_match_limit <= hdr_arrival - {9'd0, window_end} - 32'd1;/s1_match_limit <= hdr_arrival - {9'd0, window_end} - 32'd2;/" \
+  window_edges jump_edge
 mutant sweep_24_bits due_lane_entries.sv \
   "s/assign check_closed   = check_distance\[31\]/assign check_closed   = check_distance[23]/" \
   jump_far

@@ -474,6 +474,7 @@ endtask
 // Sections allocated at the end of their window, judged as soon as they are matchable
 task automatic test_late_alloc();
   int id;
+  longint retire_limit;
   int late_count;
   int unmatched_count;
 
@@ -484,6 +485,19 @@ task automatic test_late_alloc();
     wait_matchable(id);
     $display("section %0d: arrival %0d ticks after its symbol tick", k, $signed(tick - sections[id].symbol));
     send_section(id, tick, 1);
+
+    // Wait for its record, a few cycles after its end
+    retire_limit = cycle + 12;
+    if ($signed(sections[id].symbol + 32'(window_end()) - tick) > 0) begin
+      retire_limit += $signed(sections[id].symbol + 32'(window_end()) - tick);
+    end
+    while (!sections[id].record_seen && cycle <= retire_limit) begin
+      step();
+    end
+    $display("section %0d: record written with %0d cycles to spare", k, retire_limit - cycle);
+    if (!sections[id].record_seen) begin
+      fail($sformatf("section %0d not retired within 12 cycles of its end", k));
+    end
   end
   drain(20000);
   late_count = 0;
@@ -893,6 +907,73 @@ task automatic test_jump_edge();
   expect_predicted('{LATE, UNMATCHED});
 endtask
 
+// Entries of one key on both sides of a load of the tick count: the load ends
+// one and leaves the other, and a header of the key credits the one left
+// without waiting for the sweep; a key whose entries the load all ended is
+// unmatched, never ambiguous
+task automatic test_jump_same_key();
+  logic [31:0] base;
+  int ended_a;
+  int live_a;
+  int ended_b;
+  int ended_c;
+  int ended_d;
+  int issued_d;
+
+  set_window(0, 500, 200);
+  base     = tick + 32'd1000;
+  ended_a  = new_section(make_key(18, 0, 0, 5, 7), 0, 10, base, 8'd4, 4'd0, 1'b0);
+  live_a   = new_section(make_key(18, 0, 0, 5, 7), 0, 10, base + 32'd20000, 8'd4, 4'd0, 1'b0);
+  ended_b  = new_section(make_key(18, 1, 1, 6, 8), 0, 10, base + 32'd10, 8'd4, 4'd0, 1'b0);
+  ended_c  = new_section(make_key(18, 1, 1, 6, 8), 0, 10, base + 32'd20, 8'd4, 4'd0, 1'b0);
+  ended_d  = new_section(make_key(18, 2, 2, 7, 9), 0, 10, base + 32'd30, 8'd4, 4'd0, 1'b0);
+  allocate(ended_a);
+  allocate(live_a);
+  allocate(ended_b);
+  allocate(ended_c);
+  allocate(ended_d);
+  wait_matchable(ended_d);
+
+  // 20,078 ahead 100 ticks before the first symbol tick: every entry but the
+  // second ends, and the second's symbol tick is 22 ticks ahead
+  wait_arrival(base - 100);
+  jump_ticks(32'd20078);
+  $display("header of the key whose two entries the jump ended, in the cycle of the jump");
+  stage_section_header(ended_b);
+  step();
+  $display("header of the key of the entry that the jump left, in the cycle after it");
+  stage_section_header(live_a);
+  step();
+  send_prbs(2);
+
+  // As a section issued at once after the load: its descriptor is done a few
+  // cycles later and a header of its key arrives 19 cycles after the jump
+  issued_d = new_section(make_key(18, 2, 2, 7, 9), 0, 10, tick + 32'd2000, 8'd4, 4'd0, 1'b0);
+  allocate(issued_d);
+  wait_matchable(issued_d);
+  if (cycle - jump_cycle > 19) begin
+    fail($sformatf("the issued section became matchable %0d cycles after the jump", cycle - jump_cycle));
+  end
+  while (cycle - jump_cycle < 18) begin
+    step();
+  end
+  $display("header of the third key %0d cycles after the jump", cycle - jump_cycle + 1);
+  stage_section_header(issued_d);
+  step();
+  send_prbs(1);
+
+  drain(20000);
+  expect_predicted('{UNMATCHED, EARLY, EARLY});
+  if (sections[live_a].prbs != 2 || sections[live_a].missing_seen || sections[issued_d].prbs != 1
+      || sections[issued_d].missing_seen) begin
+    fail("a header was not credited to the entry that the jump left");
+  end
+  if (!sections[ended_a].missing_seen || !sections[ended_b].missing_seen || !sections[ended_c].missing_seen
+      || !sections[ended_d].missing_seen) begin
+    fail("an entry that the jump ended was credited");
+  end
+endtask
+
 task automatic run_test();
   case (test_name)
     "classes":      test_classes();
@@ -910,6 +991,7 @@ task automatic run_test();
     "jump_far":     test_jump_far();
     "jump_back":    test_jump_back();
     "jump_edge":    test_jump_edge();
+    "jump_same_key": test_jump_same_key();
     default:        fail({"unknown test ", test_name});
   endcase
 endtask
