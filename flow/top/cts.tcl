@@ -187,13 +187,43 @@ foreach gate [list $capture_gate $bank_gate] {
   pad_branch [regsub {^u_clock_root\.u_(\w+)_gate\.u_icg$} [$gate getName] {\1}]_gate [list $clock_pin] [list $clock_pin] core_clk $tap_target
 }
 
-# The top region's registers are aimed at the target itself. Aimed 10 ps
-# later, as when its tree read 18 to 38 ps later on the global route than
-# on the routed wires, they spread from 454 to 520 ps at SS on the routed
-# wires of the repaired RTL, at the budget window's end; with less logic
-# aimed at the target itself, the earliest had come to 425 ps, under it.
-set top_route_offset 0.0
+# The top region's registers are aimed 20 ps after the target, since its
+# tree reads later on the global route than on the routed wires. With its
+# early leaves padded and aimed at the target itself, the region's mean came
+# 26 ps earlier once routed (479.7 against 453.7 ps at SS) and its earliest
+# register at 418 ps, under the budget's window.
+set top_route_offset 20.0
 pad_branch top [list [[cell clock_tap_top] findITerm A]] [dict get $pins top] core_clk [expr {$register_target + $top_route_offset}]
+
+# Pad the top region's early leaves to its mean
+# The tree builder balances a local gate only to its clock pin, so the
+# registers behind the top's local gates, and a shallow leaf near the tap,
+# can come 40 to 95 ps ahead of the region's mean, past the budget's window
+# and the block's skew limit. Each leaf net whose top registers average more
+# than 25 ps ahead of the region's mean at SS gets buffers in front of them.
+# The routed stage pads once more what this estimate misses.
+set leaf_pins {}
+set leaf_times {}
+set region_times {}
+foreach iterm [dict get $pins top] {
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  set time [clock_arrival [get_pins $name] core_clk SS]
+  if {$time eq {}} continue
+  set net_name [[$iterm getNet] getName]
+  dict lappend leaf_pins $net_name $iterm
+  dict lappend leaf_times $net_name $time
+  lappend region_times $time
+}
+set region_mean [expr {[tcl::mathop::+ {*}$region_times] / [llength $region_times]}]
+set leaf_count 0
+dict for {net_name times} $leaf_times {
+  set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$leaf_mean >= $region_mean - 25.0} continue
+  set loads [dict get $leaf_pins $net_name]
+  pad_branch top_leaf_$leaf_count $loads $loads core_clk $region_mean
+  incr leaf_count
+}
+puts [format "cts: %d leaves of the top region padded towards its mean of %.1f ps at SS" $leaf_count $region_mean]
 # The bank regions are padded below their gates, so that their SRAM branches
 # keep their own time. Their wide trees read about 30 ps later on the global
 # route than on the extracted routed wires that sign-off times, so their

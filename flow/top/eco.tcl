@@ -43,6 +43,56 @@ foreach inst [$block getInsts] {
 # extraction of the new wires may add.
 remove_fillers
 global_route -start_incremental
+
+# Pad the top region's early leaves on the routed wires
+# The global route's estimate misjudges some leaves behind the top's local
+# gates: one that the tree stage left within 25 ps of the region's mean came
+# 48 ps ahead of it once routed, under the budget's window. Each leaf net
+# whose registers average more than 25 ps ahead of the region's routed mean
+# at SS gets LVT buffers of about 15 ps in front of them, before the repair.
+source [file dirname [info script]]/clocks.tcl
+set leaf_pins {}
+set leaf_times {}
+set region_times {}
+foreach iterm [dict get [clock_pins] top] {
+  set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] core_clk SS]
+  if {$time eq {}} continue
+  set net_name [[$iterm getNet] getName]
+  dict lappend leaf_pins $net_name $iterm
+  dict lappend leaf_times $net_name $time
+  lappend region_times $time
+}
+set region_mean [expr {[tcl::mathop::+ {*}$region_times] / [llength $region_times]}]
+set padded 0
+dict for {net_name times} $leaf_times {
+  set leaf_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  if {$leaf_mean >= $region_mean - 25.0} continue
+  set buffers [expr {int(round(($region_mean - $leaf_mean) / 15.0))}]
+  set loads [dict get $leaf_pins $net_name]
+  set load_insts [lmap iterm $loads {$iterm getInst}]
+  lassign [[lindex $load_insts 0] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set held [lmap inst $load_insts {$inst isDoNotTouch}]
+  [$block findNet $net_name] setDoNotTouch 0
+  foreach inst $load_insts { $inst setDoNotTouch 0 }
+  for {set step 0} {$step < $buffers} {incr step} {
+    set feed [[[lindex $loads 0] getNet] getName]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $feed \
+      -load_pins [lmap iterm $loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+      -location $location -buffer_name clock_eco_${padded}_$step -net_name clock_eco_${padded}_$step
+    [$block findNet $feed] setDoNotTouch 1
+    foreach iterm [[[lindex $loads 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { [$iterm getInst] setDoNotTouch 1 }
+    }
+  }
+  [[lindex $loads 0] getNet] setDoNotTouch 1
+  foreach inst $load_insts state $held { $inst setDoNotTouch $state }
+  puts [format "eco: %d registers of leaf %s, %.1f ps ahead of the top region's mean of %.1f ps at SS, behind %d buffers" \
+    [llength $loads] $net_name [expr {$region_mean - $leaf_mean}] $region_mean $buffers]
+  incr padded
+}
+puts "eco: $padded leaves of the top region padded"
+
 repair_timing -setup -setup_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 source tools/hold.tcl

@@ -15,7 +15,8 @@ foreach inst [$block getInsts] {
   }
   set root [[$gate findITerm CLK] getNet]
   set pin [$inst findITerm core_clk]
-  # Release both nets first, since the clock tree marks them as not to be touched
+  # Release the lane and both nets first, since the clock tree marks them as not to be touched
+  $inst setDoNotTouch 0
   [$pin getNet] setDoNotTouch 0
   $root setDoNotTouch 0
   $pin disconnect
