@@ -60,7 +60,10 @@ Release 1.3 is laid out anew from RTL that holds release 1.2's register
 change and the repairs of the schedule reader, the match entries' times and
 the C-plane sequence ID (document Interface). Its lane is 49.68 x 197.64 um
 and its outline 464.400 x 289.440 um, so the pins keep their order and sides
-but move along the edges with the lanes, and every view changes. Software
+but move along the edges with the lanes, and every view changes. Release
+1.4 mends the match after a load of ``TICK`` and is laid out anew on the
+same outline and pins, so its LEF is release 1.3's and its Liberty views,
+GDS and netlists change. Software
 tells release 1.2 and later from earlier releases by ``ID``
 (``0x44554502``), which adds ``LANE_COUNTER_CLEAR`` (document Interface,
 section Register map).
@@ -76,17 +79,17 @@ Outline and placement
      - Run
    * - Outline
      - 464.400 x 289.440 um
-     - LEF of ``make top-abstract``, release run of release 1.3 at commit
-       ``f16d05e``
+     - LEF of ``make top-abstract``, recording run of release 1.4 at commit
+       ``b3f185f``
    * - Lane outline, eight times inside
      - 49.68 x 197.64 um
      - log of ``make top-floorplan``, the same run
    * - Placed logic instances, top and eight lanes (fill, decap and taps
        aside)
-     - 283,213, of which 37,389 in the top and 30,728 in each lane
-     - the same run (its recording run at ``9594a5a`` gave the same)
+     - 292,898, of which 37,570 in the top and 31,916 in each lane
+     - the same run
    * - Hold cells among them
-     - 3,105 in the top and 1,089 in each lane
+     - 3,416 in the top and 1,061 in each lane
      - ``make count-hold-cells`` in that run
 
 The LEF marks M1 to M9 and the threshold-voltage implant layers as obstructed

@@ -148,3 +148,12 @@ step in 1,021 s; for the first four minutes the routed pictures were drawn
 beside it. The longest chain was the top's mutants and coverage (1,018 s),
 then the benches of both levels (393 s), the unit tests (269 s) and the
 lane's coverage (271 s).
+
+Release 1.4 adds the unit test ``jump_same_key`` at three sizes and in the
+four-state simulator, and the block testbench's ``TICK`` load phase. A clean
+clone of commit ``b3f185f``, run with an empty HOME, passed every step in
+1,333 s. The top's recording sign-off run ran beside it on twelve jobs
+throughout, so that time says little about a quiet machine. The longest
+chain was the unit tests (1,059 s) followed by the top's synthesis and
+early sign-off (257 s), then the top's mutants and coverage (1,273 s). CI
+was not timed on a quiet machine at this release.

@@ -8,6 +8,19 @@ and registers, and the test that now catches it or the reason that none
 can. The RTL is unchanged. The testbench gained four checks, the registers
 unit test a longer count, and the project four proofs.
 
+Release 1.4
+-----------
+
+The recording runs of release 1.4 drew again over the mended matcher, the
+lane at commit ``fe0c3f9`` and the top at commit ``b3f185f``::
+
+    due_lane: 26 of 30 caught (all), 19 of 20 (control); survivors 6, 16, 18, 20 and 106
+    due_top:  26 of 30 caught (all), 18 of 20 (control); survivors 10, 14, 19, 24, 95 and 111
+
+The survivors are the mutations of release 1.3 under the same numbers, and
+``make prove-mutants`` proves top mutants 10, 24 and 95 equivalent again
+(244, 89 and 54 s). ``make prove-mutants-case`` was not run again.
+
 Release 1.3
 -----------
 
@@ -31,8 +44,10 @@ Two are new and not yet answered by a test:
 - Lane 20 holds bit 29 of the entries' sweep distance at 1 in the near
   check, so no entry is marked near its end and every entry is closed by
   the sweep alone, up to about 36 cycles after its end. A header after the
-  end is still ``UNMATCHED``, since the window check judges it by its own
-  32-bit difference, so what changes is the cycle of the entry's
+  end is still ``UNMATCHED``, since each entry compares its symbol tick with
+  the header's arrival in the key compare (release 1.4; in release 1.3 the
+  window check judged it by its own 32-bit difference), so what changes is
+  the cycle of the entry's
   retirement, its ``MISSING`` verdict and its record. No run of the block
   testbench times a retirement that closely. The match unit tests do: a
   like change, the near check's closing taken out (``no_near_check`` of

@@ -464,6 +464,38 @@ only. The record of each run is named in the last column.
      - SIGNOFF PASS due_lane (28 passed) and due_top (30 passed), record
        19 of 19 at each level; the recording run's DEF and netlists
      - ``release_1_3.rst``
+   * - lane, mended matcher (release 1.4), synthesis
+     - fe0c3f9
+     - -50 (estimate)
+     -
+     -
+     -
+     -
+     - 28,607 cells, 9,532 registers, 4,883 um2
+     - ``release_1_4.rst``
+   * - both levels, release 1.4 recording run: ``make signoff`` on the
+       development build of its commit
+     - fe0c3f9
+     - lane +16.4
+     - 0
+     - lane +8.0
+     - 0
+     - sign-off deck passed at the lane
+     - SIGNOFF PASS due_lane (27 passed); the top's own ``make
+       check-clocks`` failed (top region 384.8 to 470.6 ps at SS), and the
+       run was stopped in the top's flat timing
+     - ``release_1_4.rst``
+   * - top, release 1.4 recording run: ``make signoff SIGNOFF_LEVELS=top``
+       on the development build, then the top's sign-off again alone
+     - b3f185f
+     - top +23.9
+     - 0
+     - top +9.7
+     - 0
+     - sign-off deck passed at the top
+     - SIGNOFF PASS due_top (29 passed) in its second sign-off run, every
+       own check passed; placed 31,916 a lane and 37,570 in the top
+     - ``release_1_4.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
