@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is the commit that adds this record: release 1.3's RTL with one repair in the
+Release 1.4 is commit ``6daee6a``: release 1.3's RTL with one repair in the
 lane's matcher, laid out anew at both levels, and the figures of its
 recording runs in ``runs/signoff.csv``.
 
@@ -144,9 +144,23 @@ testbench only; the release run below rebuilds both levels at one commit.
 Release run
 -----------
 
-The release run, ``make signoff THREADS=8 SIGNOFF_JOBS=13 RELEASE=1`` in a
-checkout of this record's commit whose build folder starts empty, is the
-next step.
+``make signoff THREADS=8 SIGNOFF_JOBS=13 RELEASE=1`` at commit ``6daee6a``,
+in a checkout whose build folder started empty, ran from 22:46 to 00:28 UTC
+(1 h 42 min) and ended with exit status 0. It built both levels from synthesis
+to GDS and their views, judged them by the release bars, which leave
+nothing open and compare every figure with the record, and ran every
+project check with its bad-input case::
+
+    SIGNOFF PASS due_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS due_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+It built the development builds' layout: the final DEF and netlist of each
+level have the same checksums (``c4f2e3535561`` and ``b9da865f4889`` for the
+lane, ``2fb66e3abe2d`` and ``32a994ed7951`` for the top, the first 12 digits
+of each SHA-256), and the generated files that it rewrites (scan tables and
+the top's power sources) came out equal to the committed ones. The routed
+pictures ``runs/top_routed.png`` and
+``runs/lane_routed.png`` are drawn from that layout.
 
 Before and after
 ----------------
@@ -209,8 +223,8 @@ Not checked
 -----------
 
 - The recording runs used development builds of their commits, and the
-  lane's and the top's come from two commits. The release run rebuilds
-  both at one commit from an empty build folder.
+  lane's and the top's come from two commits; the release run rebuilt the
+  same layout of both at one commit from an empty build folder.
 - ``make prove-mutants-case`` was not run again; ``make prove-mutants``
   passed at ``b3f185f`` (``runs/mutants.rst``).
 - The block testbench's ``TICK`` load phase catches the fault only where

@@ -496,6 +496,16 @@ only. The record of each run is named in the last column.
      - SIGNOFF PASS due_top (29 passed) in its second sign-off run, every
        own check passed; placed 31,916 a lane and 37,570 in the top
      - ``release_1_4.rst``
+   * - both levels, release 1.4 release run: ``make signoff RELEASE=1``
+       from an empty build folder
+     - 6daee6a
+     - lane +16.4, top +23.9
+     - 0
+     - lane +8.0, top +9.7
+     - 0
+     - sign-off deck passed at both levels
+     - SIGNOFF PASS due_lane (28 passed) and due_top (30 passed), record 19 of 19 at the lane and 19 of 19 at the top; the development builds' DEF and netlists
+     - ``release_1_4.rst``
 
 The lane's placed figure of -43.3 ps is on its four ``scan_out`` ports in
 the functional mode, where the end lockup latch opens on the falling edge;
