@@ -102,6 +102,15 @@ mutant end_match_late due_lane_matcher.sv \
 mutant sweep_24_bits due_lane_entries.sv \
   "s/assign check_closed   = check_distance\[31\]/assign check_closed   = check_distance[23]/" \
   jump_far
+mutant sweep_skip_any_alloc due_lane_entries.sv \
+  "s/sweep_valid <= ~(alloc_take \&\& alloc_index == sweep_pick);/sweep_valid <= ~(alloc_take || alloc_index == sweep_pick);/" \
+  retire_full retire_rhythm
+mutant sweep_skip_lowest_free due_lane_entries.sv \
+  "s/sweep_valid <= ~(alloc_take \&\& alloc_index == sweep_pick);/sweep_valid <= ~(alloc_index == sweep_pick);/" \
+  retire_full
+mutant sweep_skip_alloc due_lane_entries.sv \
+  "s/sweep_valid <= ~(alloc_take \&\& alloc_index == sweep_pick);/sweep_valid <= ~alloc_take;/" \
+  retire_rhythm
 
 echo "$survivors mutants survived or failed to build"
 [ "$survivors" -eq 0 ]

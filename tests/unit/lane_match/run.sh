@@ -7,7 +7,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 build=$root/build/unit/lane_match
 mode=${1:-all}
-tests="classes window_edges long_section table_full hit_retire ambiguous desc_stall tick_wrap late_alloc random sustained jump_ahead jump_far jump_back jump_edge jump_same_key"
+tests="classes window_edges long_section table_full hit_retire ambiguous desc_stall tick_wrap late_alloc random sustained jump_ahead jump_far jump_back jump_edge jump_same_key retire_full retire_rhythm"
 failures=0
 count=0
 

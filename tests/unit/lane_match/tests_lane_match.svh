@@ -974,6 +974,96 @@ task automatic test_jump_same_key();
   end
 endtask
 
+// Retirement in time with the table full: the first section ends hundreds of
+// ticks before the others, and no entry is free from long before its end
+// until after it, so no allocation and no free entry is near the sweep
+task automatic test_retire_full();
+  int first;
+  int id;
+  logic [31:0] base;
+  logic [31:0] first_end;
+
+  set_window(0, 40, 20);
+  base  = tick + 32'd400;
+  first = new_section(make_key(19, 0, 0, 0, 0), 0, 10, base, 8'd5, 4'd0, 1'b0);
+  allocate(first);
+  for (int i = 1; i < MATCH_ENTRIES; i++) begin
+    id = new_section(make_key(19, 0, 0, 0, i), 0, 10, base + 32'd500 + 32'(4 * i), 8'd5, 4'd0, 1'b0);
+    allocate(id);
+  end
+  step();
+  step();
+  $display("table full %0d ticks before the first section's end", $signed(base + 32'(window_end()) - tick));
+  if (table_free !== 1'b0 || valid_entries !== 6'(MATCH_ENTRIES)) begin
+    fail($sformatf("table_free %b and valid_entries %0d with every entry allocated", table_free, valid_entries));
+  end
+  if ($signed(base + 32'(window_end()) - tick) < 200) begin
+    fail("the table filled too near the first section's end");
+  end
+
+  // No header comes: the first section retires as missing within 12 cycles of its end
+  first_end = base + 32'(window_end());
+  while (!sections[first].record_seen && $signed(tick - first_end) <= 12) begin
+    if (tick == first_end && (table_free !== 1'b0 || valid_entries !== 6'(MATCH_ENTRIES))) begin
+      fail("the table was not full at the first section's end");
+    end
+    step();
+  end
+  if (!sections[first].record_seen || !sections[first].missing_seen) begin
+    fail("the first section did not retire within 12 cycles of its end with the table full");
+  end else begin
+    $display("first section retired %0d ticks after its end", $signed(tick - first_end));
+  end
+  drain(20000);
+endtask
+
+// Retirement in time under allocations at the sweep's own pace: one section is
+// allocated every MATCH_ENTRIES + 1 cycles, which is one turn of the sweep with
+// its fresh check, so every allocation meets the sweep at the same entry. Each
+// entry lives about MATCH_ENTRIES - 3 turns, so every index is in use in turn,
+// and each must retire within 12 cycles of its end.
+task automatic test_retire_rhythm();
+  int period;
+  int life;
+  int count;
+  int id;
+  int first;
+  longint last_alloc;
+  bit late_seen [MAX_SECTIONS];
+
+  period = MATCH_ENTRIES + 1;
+  life   = (MATCH_ENTRIES - 3) * period;
+  count  = 3 * MATCH_ENTRIES;
+  set_window(0, life - 30, 20);
+  first = section_count;
+  last_alloc = -1;
+  for (int k = 0; k < count; k++) begin
+    id = new_section(make_key(20, k % 10, 0, 0, k), 0, 10, tick + 32'd11, 8'd6, 4'd0, 1'b0);
+    allocate(id);
+    if (last_alloc >= 0 && cycle - last_alloc != period) begin
+      fail($sformatf("allocation %0d came %0d cycles after the last, not %0d", k, cycle - last_alloc, period));
+    end
+    last_alloc = cycle;
+    for (int c = 0; c < period - 1; c++) begin
+      step();
+      for (int j = first; j < section_count; j++) begin
+        if (!sections[j].record_seen && !late_seen[j] && $signed(tick - sections[j].symbol) > window_end() + 12) begin
+          late_seen[j] = 1;
+          fail($sformatf("section %0d in entry %0d not retired within 12 cycles of its end", j - first,
+                         sections[j].index));
+        end
+      end
+    end
+  end
+  drain(20000);
+  for (int j = first; j < section_count; j++) begin
+    if (!sections[j].missing_seen) begin
+      fail($sformatf("section %0d has no missing verdict", j - first));
+    end
+  end
+  $display("%0d sections allocated every %0d cycles, each living %0d ticks", count, period, life);
+endtask
+
 task automatic run_test();
   case (test_name)
     "classes":      test_classes();
@@ -992,6 +1082,8 @@ task automatic run_test();
     "jump_back":    test_jump_back();
     "jump_edge":    test_jump_edge();
     "jump_same_key": test_jump_same_key();
+    "retire_full":  test_retire_full();
+    "retire_rhythm": test_retire_rhythm();
     default:        fail({"unknown test ", test_name});
   endcase
 endtask
