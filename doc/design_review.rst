@@ -36,7 +36,11 @@ First review
      - ``verdicts``: headers at the window end, at the end of the grace and
        one tick later, a 255-PRB section across its window close, reuse with
        the table full, each checked in the verdict counters and the receive
-       records; unit bench of the match path
+       records, and an unanswered section whose ``MISSING`` verdict must
+       commit within 48 ticks of its end while its table is full; unit
+       bench of the match path, with retirement within 12 cycles of the
+       end with the table full and under allocations at the entries'
+       sweep's own pace (``retire_full``, ``retire_rhythm``)
    * - R2
      - The schedule of 512 sections could not hold one frame of a single
        eAxC at 30 kHz, which has 280 symbols.

@@ -157,3 +157,14 @@ throughout, so that time says little about a quiet machine. The longest
 chain was the unit tests (1,059 s) followed by the top's synthesis and
 early sign-off (257 s), then the top's mutants and coverage (1,273 s). CI
 was not timed on a quiet machine at this release.
+
+After release 1.4 the match unit tests gain ``retire_full`` and
+``retire_rhythm`` at three sizes and in the four-state simulator (84 of 84
+pass), and the block testbench's ``verdicts`` run a phase that times a
+retirement with the table full (``runs/mutants.rst``, section A fault in
+the entries' sweep). A clean clone of commit ``87708b9``, run with an
+empty HOME and nothing else running on the machine, passed every step in
+1,081 s. The longest chain was the top's mutants and coverage (1,076 s),
+then the benches of both levels (435 s), the lane's coverage (339 s) and
+the unit tests (331 s). The top's mutants check left the survivors of
+release 1.4's draw, 10, 14, 19, 24, 95 and 111.

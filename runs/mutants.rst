@@ -8,6 +8,95 @@ and registers, and the test that now catches it or the reason that none
 can. The RTL is unchanged. The testbench gained four checks, the registers
 unit test a longer count, and the project four proofs.
 
+A fault in the entries' sweep
+-----------------------------
+
+A one-line fault in the match entries passed every test of CI at commit
+``1ca624e``::
+
+    rtl/lane/due_lane_entries.sv, the sweep's valid flag
+      design: sweep_valid <= ~(alloc_take && alloc_index == sweep_pick);
+      fault:  sweep_valid <= ~(alloc_take || alloc_index == sweep_pick);
+
+The design drops the sweep's check of an entry only in the cycle in which
+that entry is allocated, since the check would judge the new entry by the
+old one's symbol tick. The fault drops it in two other cases:
+
+- in every cycle with an allocation, for the entry that the sweep reads;
+- in every cycle in which the sweep reads the lowest free entry. With the
+  table full no entry is free and that index reads 0, so entry 0 is not
+  checked at all while the table stays full.
+
+An entry that the sweep does not find within 2^7 ticks of its end is not
+marked near and closes only at a later check. With the table full, entry 0
+closes only after another entry retires and frees a place. Matching is
+unchanged, since each entry compares its end with the header's arrival in
+the key compare. What changes at the ports is the tick of the entry's
+retirement: its ``MISSING`` verdict in the counters and the ``LAST``
+registers, and its receive record.
+
+The block testbench's ``verdicts`` run fills lane 1's table, but every
+section of that burst is answered, and no run read the time of a
+retirement with the table full. The match unit test ``table_full`` checks
+verdicts and records, not the cycle of a retirement.
+
+Tests added, each run on the design and on a copy with the fault (for the
+block testbench, a build with the faulty ``due_lane_entries.sv`` in place
+of the design's, all twelve runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Design
+     - Fault
+   * - ``verdicts`` run, new phase on lane 5: the lane's table of 16
+       entries is full 461 ticks before its first section's end, when a
+       17th section finds it full, and stays full until 1,040 ticks after
+       that end; no
+       section is answered. 148 ticks after the end the lane's ``LAST``
+       registers must show that section's ``MISSING`` verdict, its entry
+       and a commit within ``RETIRE_DELAY_MAX`` (48 ticks) of its end, and
+       ``VERDICTS`` must count one ``MISSING``.
+     - passes; the verdict commits 7 ticks after the end; the other eleven
+       runs pass
+     - fails: ``LAST_VERDICT`` not valid and no ``MISSING`` counted; the
+       other eleven runs pass
+   * - Unit test ``retire_full`` (``tests/unit/lane_match``): the table
+       fills 428, 396 and 364 ticks before its first entry's end at 16, 32
+       and 48 entries, the other entries end at least 500 ticks after it,
+       and no header comes; the first entry's ``MISSING``
+       verdict and record must come within 12 cycles of its end.
+     - passes at 16, 32 and 48 entries and in the four-state simulator;
+       the record comes 6 ticks after the end
+     - fails at 16, 32 and 48 entries
+   * - Unit test ``retire_rhythm``: an allocation every
+       ``MATCH_ENTRIES`` + 1 cycles, one turn of the sweep with its check of
+       the new entry, so that every allocation meets the sweep at the same
+       entry; 3 x ``MATCH_ENTRIES`` sections, each living
+       ``MATCH_ENTRIES`` - 3 turns, so that every index is used in turn.
+       Each must retire within 12 cycles of its end.
+     - passes at 16, 32 and 48 entries and in the four-state simulator
+     - fails at 16, 32 and 48 entries (at 16 and 48, section 2, in entry 2)
+
+``tests/unit/lane_match/mutants.sh`` now also puts in the fault
+(``sweep_skip_any_alloc``) and each of its halves: the check dropped for
+the lowest free entry alone (``sweep_skip_lowest_free``, killed by
+``retire_full``) and in every allocation cycle alone
+(``sweep_skip_alloc``, killed by ``retire_rhythm``). 0 of 22 survive.
+
+Weaknesses, found by running the halves through the block testbench and
+by reading the new phase:
+
+- The block testbench catches the full-table half only. A build with
+  ``sweep_skip_alloc`` passes all twelve runs: at the block the sections
+  are allocated at their issue ticks, and no run holds allocations at the
+  sweep's own pace. The unit test ``retire_rhythm`` catches it.
+- The phase allows a commit up to 48 ticks after the end, the testbench's
+  retirement limit, so a retirement late by less still passes; lane
+  survivor 20 below, which closes entries by the sweep alone, is such a
+  case.
+
 Release 1.4
 -----------
 
